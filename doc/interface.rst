@@ -241,7 +241,7 @@ Bin n of a core is x = (xi, xq) and its baseline word is b = (bi, bq), all 16-bi
 Window sum
 ~~~~~~~~~~
 
-    S(n) = sum of P(k) for k = max(0, n-15) .. n   (24-bit, |S| <= 2^22)
+    S(n) = sum of P(k) for k = max(0, n-15) .. n   (24-bit, with abs(S) <= 2^22)
 
 Lag product and lag window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +317,7 @@ At n = 0 the tracker starts with V(0) = 0, step(0) = 0 and no discontinuity. For
 
 1. D = wrap16(phi(n) - phi(n-1)), the measured phase step.
 2. e = wrap16(D - V(n-1)), the error against the prediction.
-3. The error is over the threshold when |e| > T. The comparison is exact for every e from -32768 to 32767 and every T from 0 to 65535, so |-32768| = 32768 is over every T below 32768 and no e is over a T of 32768 or more.
+3. The error is over the threshold when ``abs(e) > T``. The comparison is exact for every e from -32768 to 32767 and every T from 0 to 65535, so ``abs(-32768)`` = 32768 is over every T below 32768 and no e is over a T of 32768 or more.
 4. A discontinuity is flagged when the error is over the threshold or low(n) is set.
 5. With a discontinuity the tracker reseeds from the spectral shift: V(n) = sigma(n) and step(n) = sigma(n). Otherwise V(n) = wrap16(V(n-1) + (e >>> k)) and step(n) = V(n-1) + e, a 17-bit value that is not wrapped.
 

@@ -1,0 +1,159 @@
+Paarl-SE design review
+======================
+
+The plan was read against the requirements alone, and concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept. DR-1 to DR-24 come from the first version of the plan and SR-1 to SR-5 from a second reading of the revised plan. The plan (Paarl-SE plan) and Paarl-SE interface carry every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A sink that holds ``m_strain_tready`` low until it sees TVALID, as AXI4-Stream allows, stopped both streams for good, because advance followed ``m_strain_tready`` and no beat reached the FIFO.
+     - serious
+     - Advance comes from the output FIFO's free space and TVALID from a FIFO that is not empty. ``m_strain_tready`` only pops the FIFO, and capture beats take no FIFO space.
+     - ``backpressure``
+   * - DR-2
+     - With one shadow copy taken at a region boundary, the last 30 or so bins of a region ran with the next region's settings, and a copied capture bit could drop TLAST or send a capture tail as strain.
+     - serious
+     - Region-start, capture and bank bits travel with each beat. Two banks are loaded at a region's first bin, each stage reads its beat's bank, and ingress waits while both are in use.
+     - ``regions``
+   * - DR-3
+     - A one-cycle stall right after a baseline read let the gated capture flops miss ``dout0``, which is valid for one cycle, so a bin was mixed with the wrong baseline.
+     - serious
+     - A read is issued only when the capture stage advances in the next cycle, with the read enable taken from the D input of the advance register.
+     - ``sram_stall``
+   * - DR-4
+     - Window reads during back-to-back regions had no arbitration for port 0, so they could corrupt a processing read or wait without bound.
+     - serious
+     - Processing and capture own port 0 of the macro in use, and window reads take the free cycles (bound in SR-2).
+     - ``window``
+   * - DR-5
+     - A window read accepted while ``rst_n`` alone was asserted never got RVALID, or got stale data.
+     - serious
+     - The cfg domain keeps a synchronized copy of the core reset. Requests that need the core get SLVERR at once during it, and a read in flight ends with SLVERR.
+     - ``reset_core``
+   * - DR-6
+     - With asynchronous assertion, ``cfg_rst_n`` falling just before the core edge that loads the shadow registers cleared the register file inside their setup window, on an untimed path.
+     - serious
+     - Both clocks always run, so each reset is asserted and released synchronously through its synchronizer and the crossings stay timed.
+     - ``reset_min``, crossings check of sign-off
+   * - DR-7
+     - With 55% taken over the whole free area and a nearly empty spine and hub, the lane channels reached 72 to 80% before the clock tree and repair, above the 68% that routes on met1 to met4.
+     - serious
+     - Spine and hub are sized to their contents and routing, the rest goes to the channels, and the data gaps and strips hold registers. Tile density is reported with a 65% bar at placement.
+     - floorplan check, congestion map of the first global route
+   * - DR-8
+     - The spine carried about 400 nets in 120 um, against 280 to 420 usable met1 and met3 tracks before its own cells.
+     - serious
+     - Settings travel on an addressed 32-bit write bus and window reads on one shared bus, which leaves about 220 nets in the busiest section.
+     - global route overflow by region
+   * - DR-9
+     - In R0 or MX the port-0 control pins face west, away from every channel and onto the die edge for lanes 0 and 2.
+     - serious
+     - All macros are MY or R180 with control pins toward the channel, and a 20 um west margin takes the port-1 tie nets.
+     - floorplan check
+   * - DR-10
+     - The B0 spare gate in the unwrap loop costs 1.2 to 1.8 ns at ss, more than the 1 ns held back, and two serial carry-propagate adds in the loop would miss the clock in A0 already.
+     - serious
+     - One carry-propagate step in the loop, 1.5 ns of slack on the reseed select in A0, and a tracker island within 30 um with x2 and x4 gates.
+     - placed timing, routed timing at ss, timing of the trial B0 script
+   * - DR-11
+     - Two vectoring CORDIC iterations take about 8.6 ns at ss, more than the logic time of a stage.
+     - serious
+     - One iteration a stage unless placed timing shows that two fit, and each stage count is checked against 7.3 ns.
+     - placed timing
+   * - DR-12
+     - A B0 hold-off flop on a free-running or neighbouring clock leaf reloads in a stall or bubble after a reseed, so the next bin meets the threshold and the ECO netlist differs from the B0 RTL.
+     - serious
+     - The tracker state sits behind one clock gate, and its spare island is placed with that gated leaf as its nearest. A trial B0 script is proved before A0 is signed off.
+     - equivalence proof of the trial B0 netlist, ``tracker`` on B0 with a stall and a bubble after a reseed
+   * - DR-13
+     - An alignment delay of five stages paired the phase of bin n with the spectral shift of bin n+2, because the branches differ by three.
+     - minor
+     - The alignment delay is set from the two branch latencies.
+     - ``tracker`` (reseeds against the model)
+   * - DR-14
+     - Back to back, the first lag product of a region used the previous region's last product, which stayed in the lag sum after window fill cleared.
+     - minor
+     - The first lag product of a region is forced to zero.
+     - ``regions``
+   * - DR-15
+     - With gauge length 16 the first unflagged strain value was differenced against bin -1.
+     - minor
+     - Window fill stays set until both gauge operands come from full windows.
+     - ``gauge``
+   * - DR-16
+     - A threshold above pi/2, compared as the sign of a 16-bit modular sum, wrongly flagged an error of -pi/2.
+     - minor
+     - The comparison is exact across the wrap for each threshold the register can hold.
+     - ``tracker``
+   * - DR-17
+     - The B0 sticky flag could be set twice by a beat held under back-pressure, or lose a clip during the two core cycles of a ``cfg_clk`` clear.
+     - minor
+     - The clip is qualified by the FIFO write, the clear is a single core-cycle pulse, and a set wins.
+     - ``backpressure`` on B0
+   * - DR-18
+     - The B0 sticky-flag net crossed 1.3 mm of hub without spare cells.
+     - minor
+     - The status register sits at the hub's spine end, with spine islands every 400 um up to it.
+     - floorplan check, timing of the trial B0 script
+   * - DR-19
+     - A ``cfg_clk`` tree padded with delay cells drifts 0.1 to 0.2 ns against the ``core_clk`` trunk between ss and ff.
+     - minor
+     - The tree is padded with the same clock buffers and wire as the trunk, and hold repair covers the crossings.
+     - hold at ff in sign-off
+   * - DR-20
+     - Leaving scan with the synchronizers full of shift data could start the lanes from scan state and write an SRAM.
+     - minor
+     - Both resets are asserted across a ``scan_mode`` change, and the chip selects are forced off in scan.
+     - ``scan``, scan-shift simulation
+   * - DR-21
+     - At ``LANES`` = 2 one hold-off flop per lane would mix two cores, and four lane chains would leave two scan inputs unread.
+     - minor
+     - Each tracker island has two spare flops, and the lane flops are split so that six chains remain.
+     - floorplan check (chains, islands), ``LANES`` = 2 bench
+   * - DR-22
+     - Flat synthesis merges the per-lane advance, valid and bank registers into one flop that spans the die.
+     - minor
+     - A register keep policy in synthesis.
+     - per-lane register count in the floorplan check
+   * - DR-23
+     - The IR budget was written as 54 mV, 3% of 1.8 V, while the slow supply is 1.60 V.
+     - minor
+     - We budget 48 mV, and sign-off judges 3% at its power corner.
+     - static IR drop in sign-off
+   * - DR-24
+     - ``LANES`` = 3 is refused, although the requirements accept 2 to 4.
+     - minor
+     - None. Four cores do not divide over three lanes, and three lanes would run at the half rate of two.
+     - elaboration at ``LANES`` = 3 stops
+   * - SR-1
+     - After a core reset the lanes lose their settings while the register file keeps its own, so the next region could run on settings that the register file does not hold.
+     - serious
+     - The committed set is sent to the lanes again after every reset, and the bin stream is held until it has arrived.
+     - ``reset_core``, ``reset_cfg``
+   * - SR-2
+     - A window read that waits for an idle macro can wait forever behind a stalled region or behind short regions sent back to back.
+     - serious
+     - The read is served in any cycle in which the lane leaves that macro unused, stalls included. After 64 cycles of waiting an idle ingress cycle is forced, and the answer comes within 200 core cycles.
+     - ``window``, ``backpressure``
+   * - SR-3
+     - A strain value whose gauge interval spans a reseed differences phases from two unrelated tracks but carries no discontinuity flag.
+     - serious
+     - The discontinuity flag covers each strain value whose gauge interval contains a reseed, and low amplitude covers either operand.
+     - ``tracker``, ``gauge``
+   * - SR-4
+     - A region can start between two related register writes, such as gauge length and scale, and run with a mixture of old and new settings.
+     - serious
+     - A commit command copies the staging copy into the committed set, and region starts load only the committed set.
+     - ``commit``
+   * - SR-5
+     - A configuration reset leaves a window read pending in the core domain, and its response can answer a new read.
+     - serious
+     - The core domain gets a synchronized copy of the configuration reset, which cancels the pending read and drops its response.
+     - ``reset_cfg``

@@ -1,0 +1,412 @@
+Paarl-SE plan
+=============
+
+Paarl-SE turns the complex reflection profiles of the range-transform block into strain along a four-core fiber. Each core has a lane that mixes each bin with the conjugate of its stored baseline, forms sliding 16-bin sums of the product and of its lag-one product, takes phase, amplitude and spectral shift from them by CORDIC, unwraps the phase along the fiber one bin per cycle and differences it over the gauge length. The lanes take one beat of four bins per core-clock cycle, so a 1,536-bin region takes 1,536 cycles plus the pipeline fill. What is seen at the ports and registers, and all arithmetic, is in Paarl-SE interface.
+
+The block is one flat level, ``paarl_se``, in sky130hd at 104 MHz. It holds about 90,000 cells and twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x 416.54 um each, 3.41 mm2 together). We harden no partition, because a flat block of this size fits the sign-off run and keeps the metal-only revision to one database. The flat run with parasitics needs about 37 GB of the machine's 48 GB at 110,000 cells. If it does not fit, the lane becomes a hardened partition and the plan is reviewed again.
+
+Architecture
+------------
+
+Lanes
+~~~~~
+
+Each core has a lane, ``gen_lane[i].u_lane``. It holds the lane advance register, the lane input register, its copy of the settings with two configuration banks, the baseline memories (``u_baseline``), the datapath (``u_dsp``) and the lane output register. Around the lanes sit three units:
+
+* the hub (``u_hub``) with the reset synchronizers, the AXI4-Lite slave, the register file, the status register, the settings write bus and the window-read handling
+* ingress (``u_ingress``) at the notch, with the input skid buffer, framing, capture arm, bank selection and the spine register toward the lanes
+* egress (``u_egress``) at the west edge, with the spine register from the lanes, the output FIFO, the credit logic and the strain port register
+
+Lockstep pipeline and advance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes are shift pipelines that move in lockstep. When advance is 1, each stage register of a lane, valid bit included, takes the previous stage. When it is 0, nothing changes. Bubbles move like beats, and stateful units (window sums, lag operand, tracker, unwrapped phase, delay lines) change only for a valid beat that moves.
+
+Advance comes from credit at the west edge. The output FIFO drives ``m_strain_tvalid`` whenever it holds a beat, and ``m_strain_tready`` only pops it. Advance stays 1 while the free entries of the FIFO cover all beats that can still arrive after advance falls. That round trip passes the west register, the lane advance register, the lane output register and the spine register, about five beats. It reaches each lane through one register, so no combinational path crosses the die. Beats of a capture region take no FIFO entry and no credit. The skid buffer at the notch gives ``s_bin_tready`` and is sized for the same round trip.
+
+Flat synthesis would merge the per-lane copies of the advance, valid and bank registers into one flop that spans the die. The synthesis script keeps them apart with a register keep policy.
+
+Settings
+~~~~~~~~
+
+Each beat carries a region-start bit, a capture bit and a bank bit down the whole pipeline. Software writes a staging copy, and a commit copies it into the committed set. The hub sends the committed set to every lane over an addressed 32-bit write bus (``set_valid``, ``set_addr``, ``set_data``, ended by address 15), not as parallel wires. When the first bin of a region enters a lane, the lane loads its copy of the committed set into the free one of its two banks, and each stage works with the bank named by the beat it holds. A region start that finds both banks in use, which happens only when regions shorter than the pipeline follow one another, holds ``s_bin_tready`` low until one frees.
+
+After any reset and after each commit, ``settings_stale`` holds ``s_bin_tready`` low until the whole set has reached the lanes. A region therefore cannot start on a partial or stale set, and the lanes hold what the register file holds. The outcome for software is in Paarl-SE interface, Settings.
+
+Memories and port 0
+~~~~~~~~~~~~~~~~~~~
+
+Each lane has three ``sram_512x32`` wrappers per core that it serves, holding bins 0-511, 512-1023 and 1024-1535. Only port 0 is used, for capture writes, processing reads and window reads. Port 1 is tied inactive (``csb1`` high, ``clk1`` and ``addr1`` low) because its pins lie on three edges of the macro, while port 0 uses the bottom edge and the lower part of the left edge.
+
+Processing and capture own port 0 of the macro that holds the current bin. A window read is served in any cycle in which the lane neither reads nor writes that macro, stalled and idle cycles included. After a window read has waited 64 cycles, ingress holds ``s_bin_tready`` low for one cycle. The bubble this makes reaches the read stage a few cycles later and frees the macro. The worst case is the 64-cycle wait, the bubble's trip through ingress and the two crossings, well inside the 200 core cycles stated in Paarl-SE interface, Baseline window.
+
+The macro's read data is valid for one cycle. A read is therefore issued only in a cycle whose next cycle advances the capture stage, and its enable is taken from the D input of the lane advance register. That path starts at the west register and crosses the spine and the channel in one cycle, up to about 3.1 mm for lanes 1 and 3. It has the full address-path time given below.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` is the 104 MS/s ADC sample clock (9.615 ns, 50% duty). ``cfg_clk`` is divided by two from the same source, enters on its own port with its rising edges on rising edges of ``clk``, and is declared as a generated clock of ``clk``. Every path between the domains is a timed path of one core period and carries no synchronizer. Signals from cfg to core are sampled so that a two-cycle cfg level is seen once in the core domain, whichever core edge coincides with the cfg edge.
+
+Both clocks always run. Each reset passes a two-stage synchronizer (``sync_2ff``) in its own domain and is asserted and released on its clock edge, so the crossings stay timed paths. The cfg domain keeps a synchronized copy of the core reset, and the core domain one of the configuration reset. The second copy cancels a window read waiting in the core domain and drops its response. What each reset does alone and its minimum length are in Paarl-SE interface, Resets.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating is the stall. Each stage group of a lane sits behind a ``clock_gate`` wrapper (``sdlclkp``) enabled by its valid bit and the lane's advance. The tracker state has one gate for itself, which the B0 hold-off flop will share.
+
+All flops are mux-D scan flops, ``sdfxtp``, or ``sdfrtp`` where they have a reset. In scan shift the clock gates are opened through their test enable, the reset synchronizers are bypassed and the SRAM chip selects are forced inactive. There are six chains: one per lane, one for the rest of the core domain and one for the cfg domain (Paarl-SE interface, Scan). At ``LANES`` = 2 the flops of each lane are split over two chains, so six remain.
+
+Pipeline
+--------
+
+Stage counts are first estimates against the stage budget below. Both CORDIC branches are 22 stages from the mixer output, so the alignment delay is the lag product and lag window (5) less the window sum (2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 10
+
+   * - unit
+     - work
+     - stages
+   * - ingress
+     - skid buffer at the notch, spine register, lane input register
+     - 3
+   * - baseline read
+     - address one cycle ahead, read data captured beside ``dout0``, 3-to-1 select
+     - 2
+   * - mixer
+     - bin times conjugate baseline, four 16x16 products, rounding to 20 bits
+     - 3
+   * - window sum
+     - 16-bin sliding sum of the product
+     - 2
+   * - lag product
+     - product times conjugate of the previous product, on 18-bit operands
+     - 3
+   * - lag window
+     - 16-bin sliding sum of the lag product
+     - 2
+   * - CORDIC (two)
+     - prerotation and 16 vectoring iterations, one a stage
+     - 17
+   * - alignment
+     - delay of the first branch to meet the lag branch, phase step and floor compare
+     - 3
+   * - unwrap tracker
+     - one step per bin per cycle
+     - 1
+   * - gauge
+     - phase accumulation, 16-deep delay, difference, scale, round, saturate
+     - 4
+   * - egress
+     - lane output register, spine register, FIFO and port register at the west edge
+     - 3
+
+From pin to pin either branch has 38 register stages, plus the time a beat spends in the FIFO.
+
+Timing budgets
+--------------
+
+Stage budget
+~~~~~~~~~~~~
+
+The figures below are read from the sky130_fd_sc_hd ss Liberty (100 C, 1.60 V) at 0.2 ns clock and data slew and 10 fF load. Clock to Q is 0.73 ns rising and 0.79 ns falling for ``sdfrtp_1``, 0.76 and 0.69 ns for ``sdfxtp_1``. Setup of D is 0.31 and 0.68 ns for ``sdfrtp_1``, 0.26 and 0.47 ns for ``sdfxtp_1``. We take the worse edge of each.
+
+The 5% OCV is a 1.05 late derate on clock to Q and logic, plus 5% on each side of the roughly 1 ns of clock path below the last common buffer (0.10 ns). The logic time T then follows from 1.05 (t\ :sub:`CQ` + T) = 9.615 - 0.30 - t\ :sub:`setup` - 0.10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - item (ns)
+     - ``sdfrtp_1``
+     - ``sdfxtp_1``
+   * - clock period
+     - 9.615
+     - 9.615
+   * - setup uncertainty
+     - 0.30
+     - 0.30
+   * - setup of D
+     - 0.68
+     - 0.47
+   * - clock OCV below the common point
+     - 0.10
+     - 0.10
+   * - clock to Q
+     - 0.79
+     - 0.76
+   * - logic and wire, (9.615 - 0.30 - setup - 0.10) / 1.05 - clock to Q
+     - 7.34
+     - 7.57
+
+We size stages for 7.3 ns of logic and wire. A full adder (``fa_1``, A to SUM) takes 1.2 ns at ss and a 20-bit log-depth adder about 3.3 ns. Two vectoring CORDIC iterations need about 8.6 ns, so the CORDIC takes one iteration a stage unless placed timing shows that two fit.
+
+Baseline read
+~~~~~~~~~~~~~
+
+The macro gives read data after the falling edge of ``clk0``. Its Liberty view exists only for the typical corner (1.8 V, 25 C), with 0.383 to 0.529 ns from the falling edge to ``dout0`` over its load range and 0.103 ns of setup on its inputs. We take the largest figures and derate them by 10%, as sign-off does, giving 0.58 ns and 0.11 ns. Every figure in this section is an estimate for that reason.
+
+Read data goes straight into capture flops placed beside the ``dout0`` pins, and the 3-to-1 select follows in the next stage. The macro clock pins are fed about 0.5 ns ahead of the lane registers, which lengthens the half cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - read data to capture flop
+     - ns
+   * - half period at the macro
+     - 4.81
+   * - macro clock early
+     - +0.50
+   * - ``clk0`` falling to ``dout0``, 0.529 + 10%
+     - -0.58
+   * - ``dout0`` to the capture flop beside it
+     - -0.10
+   * - setup of ``sdfxtp_1``
+     - -0.47
+   * - setup uncertainty
+     - -0.30
+   * - OCV on the read and the clock paths
+     - -0.13
+   * - margin
+     - 3.73
+
+Without the early clock the margin would be 3.2 ns. The read still closes if the real slow-corner delay is up to about 4.3 ns, which is seven to eight times the typical figure.
+
+The early clock costs only the address path (``addr0``, ``csb0``, ``web0``, ``din0``), which has a full cycle. Its logic and wire time is (9.615 - 0.50 - 0.30 - 0.11 - 0.10) / 1.05 - 0.79 = 7.4 ns, still more than a stage. The hold margin at the macro inputs grows by the same 0.5 ns.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - path
+     - budget (ns)
+     - spent on
+   * - ``s_bin_*`` inputs to the first register
+     - 9.615 - 3.8 - 0.3 = 5.5
+     - pin wire and the setup of the skid-buffer register (0.68)
+   * - ``s_bin_tready``
+     - 5.5
+     - clock insertion, clock to Q (0.79), pin buffer and wire
+   * - ``m_strain_*`` outputs
+     - 9.615 - 4.8 - 0.3 = 4.5
+     - clock insertion, clock to Q (0.79), pin buffer and wire
+   * - ``m_strain_tready``
+     - 4.5
+     - FIFO pop logic and setup
+   * - ``s_axil_*``, each way
+     - 19.23 - 8.6 - 0.3 = 10.3
+     - as above, on ``cfg_clk``
+   * - ``cfg_clk`` to ``core_clk`` and back
+     - 9.615 - 0.3 = 9.3
+     - an ordinary stage path, with the two trees matched within 0.1 ns
+
+The clock insertion delay at the port registers is about 2 ns at ss, an estimate until the tree is built. On the strain side it leaves 4.5 - 2.0 - 0.79 - 0.3 (pin buffer into 20 fF) = 1.4 ns for wire. A route across the die costs about 1 ns with repeaters, so the strain port registers and the FIFO sit at the west end of the spine, beside the pins. On the bin side the input path gains the insertion delay of the capturing clock, but ``s_bin_tready`` keeps only 5.5 - 2.0 - 0.79 - 0.3 = 2.4 ns. The skid buffer that drives it and takes the beats therefore sits at the notch, within 100 um of the pins.
+
+Input and output minimum delays are 0 ns, because the neighbours' hold figures are not given. The bin inputs therefore need hold delay of about the clock insertion at ff at their first register, which hold repair adds beside the pins. Ports are driven by ``sky130_fd_sc_hd__buf_4`` (clocks by ``clkbuf_4``) and loaded with 20 fF. Scan-shift port timing is the tester's (Paarl-SE interface, Scan).
+
+Unwrap tracker loop
+~~~~~~~~~~~~~~~~~~~
+
+The tracker takes one step per bin, because each bin depends on the slope left by the last. Its state is held in ``sdfrtp`` flops, so the loop has 7.34 ns at ss. We keep 1.5 ns of setup slack on the reseed select in A0 for the B0 hold-off, which leaves 5.8 ns for the loop's logic and wire at placement.
+
+The measured phase step and the floor comparison are formed in the last alignment stage, so only work that depends on the registered slope stays in the loop:
+
+* a carry-save level from the registered state, about 1.2 ns
+* one carry-propagate step of 17 bits with the threshold comparison trees beside it, about 3.0 ns
+* the discontinuity OR, the reseed select and its fan-out to the slope bits, about 1.0 ns.
+
+That is about 5.2 ns, with 0.6 ns left for wire. A second serial carry-propagate add would not fit. The comparison must be exact across the phase wrap for every threshold the register can hold (Paarl-SE interface, Unwrap tracker).
+
+The B0 hold-off puts one spare gate between the comparison and the select. With an x2 or x4 gate from an island within 30 um, it costs about 1 ns, inside the 1.5 ns held back. An x1 gate on a long net would cost up to 1.8 ns. The placed and routed timing of the loop at ss and the timing of the trial B0 script check both figures.
+
+Outline
+-------
+
+The outline is set so that the standard cells fill 55% of the area left by the macros, their keep-outs and the notch:
+
+    A_box = A_macros + A_keepout + A_notch + A_cells / 0.55
+
+* A_macros = 12 x 683.1 x 416.54 um = 3.414 mm2.
+* A_keepout = 0.268 mm2. It holds 10 um halos on macro sides that face logic (0.157), the 15 um gaps between back-to-back macros (0.041), the 20 um west margin beside the macro columns (0.056) and the 5 um between each column and the spine (0.015).
+* A_notch = 0.100 x 1.390 mm = 0.139 mm2.
+* A_cells = 90,000 cells at about 11 um2 = 0.99 mm2, a first estimate, which needs 1.80 mm2 at 55%.
+
+This gives A_box = 3.414 + 0.268 + 0.139 + 1.800 = 5.62 mm2. The height is fixed by two tile rows and the spine, 2 x 1,390 + 120 = 2,900 um. The width is then 5.62 / 2.90 = 1.94 mm = 20 + 2 x (683.1 + c) + 100 um, so each lane channel c is 226 um wide. The floorplan script repeats this from the cell area of the first synthesis, and the final figures are in the README.
+
+The bounding box is about 1.94 x 2.90 mm (5.62 mm2). The L itself is 5.48 mm2, of which the SRAMs take 62%. The limit of 7 mm2 leaves 1.38 mm2 over the bounding box, so the cell area could grow to (7.0 - 3.414 - 0.268 - 0.139) x 0.55 = 1.75 mm2, about 159,000 cells, before the outline reaches it.
+
+The lanes hold about 80,000 of the cells (0.22 mm2 each), and the hub, ingress, egress and spine registers the rest (0.11 mm2). A tile's placement area is its channel, data gap and edge strip less their halos:
+
+* lanes 0 and 2: (226 - 20) x 1,390 + 40 x 683.1 + 50 x 683.1 = 0.348 mm2, a density of 63%
+* lanes 1 and 3: (226 - 10) x 1,390 + 90 x 683.1 = 0.362 mm2, a density of 61%
+* spine and hub: 0.37 mm2, a density of 30%.
+
+The routability bar is 65% per tile at placement, after the clock tree, repair and spare cells. The floorplan check reports the density of each tile as well as the total. If a tile cannot meet the bar, the floorplan is redesigned.
+
+Floorplan
+---------
+
+The outline is an L with the range-transform block in a notch at the northeast corner. The requirements give no size for that block. We assume a notch of 100 x 1,390 um, the width of the hub by the height of one tile row, and state it for integration.
+
+Lane tiles
+~~~~~~~~~~
+
+Each lane is a tile, a column of its three macros with the channel on the column's east side. The north row holds lanes 0 and 1 from west to east, and the south row lanes 2 and 3. A tile is 683.1 + 226 um wide and 1,390 um tall, the column of 3 x 416.54 + 60 + 60 + 15 = 1,384.6 um rounded up.
+
+* In R0 the port-0 data pins (``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``) lie on the bottom edge and the control pins (``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``) on the left edge near the bottom corner. All macros are placed MY or R180, so the control pins face the channel.
+* In each column an MY and an R180 macro face each other across a data gap of 60 um, and the third macro faces a 60 um strip at the die edge. The gap and strip hold the capture flops beside ``dout0``, the write registers and part of the sum delay lines.
+* Back-to-back macro edges keep 15 um for the port-1 tie nets. In MY and R180 the port-1 side pins face west, so a 20 um margin on the west edge gives lanes 0 and 2 room for their tie nets and taps.
+* Placement halos are 10 um on macro sides that face logic. Channel mouths at the spine get soft blockages if global routing overflows there.
+
+Spine and hub
+~~~~~~~~~~~~~
+
+A horizontal spine of 120 um runs between the rows from the west edge to the hub. Its busiest section, between the macro columns of lanes 1 and 3, carries about 220 nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - nets
+     - count
+   * - input buses of lanes 0 and 2 (bin and framing bits)
+     - 72
+   * - outputs of lanes 1 and 3 (strain, flags, valid, last)
+     - 44
+   * - settings write bus
+     - 37
+   * - shared baseline-window read bus, request and response
+     - 47
+   * - advance, status, scan, resets and test controls
+     - 20
+   * - total
+     - 220
+
+The 120 um give 352 met1 and 176 met3 tracks (0.34 and 0.68 um pitch). With met1 counted at half for cell pins and rails, about 350 are usable, and the 220 nets take just under two thirds of them. Lanes 0 and 2 drag their input buses around the columns of lanes 1 and 3 along the spine, with the same number of registers as the others.
+
+The hub is a column of 100 um on the east side of the south row, under the notch. It holds the input skid buffer, the AXI4-Lite slave, the register file and the reset synchronizers. The status register sits at its spine end. Its width comes from the pins on the notch's south edge (69 pins at 1.45 um) and is enough for its contents at the density above.
+
+Pins
+~~~~
+
+Pins on the vertical edges use met3 and those on the horizontal edges met2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 8 32
+
+   * - edge
+     - pins
+     - count
+     - place
+   * - notch, west edge
+     - ``s_bin_tdata[63:0]`` (cores 0 and 1)
+     - 64
+     - low down, beside the channel of lane 1
+   * - notch, south edge
+     - ``s_bin_tdata[127:64]`` (cores 2 and 3), ``s_bin_tvalid``, ``s_bin_tready``, ``s_bin_tlast``, ``s_bin_tuser``, ``clk``
+     - 69
+     - over the hub
+   * - west
+     - ``m_strain_*``
+     - 83
+     - at the spine end, every second met3 track
+   * - south
+     - ``s_axil_*``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_*``
+     - 131
+     - under the hub and the channel of lane 3
+
+Power grid
+~~~~~~~~~~
+
+Supplies are ``VDD`` and ``VSS``. Met4 carries vertical stripes in the channels and met5 horizontal straps over everything, and the straps join the met4 supply pins of the macros. Signals use met1 to met4 only. The chip grid feeds the block only at the ends of the met5 straps, which lie on the west and east outer edges and on the notch's west edge. Sign-off takes those ends as the sources, not the whole straps.
+
+Static IR drop must stay within 3% on each rail with 6 mW for each SRAM. The block is one level, so we budget the whole 3% of the 1.60 V slow supply, 48 mV. The SRAMs draw 72 mW, and we expect 40 to 70 mW of logic, so each rail carries 70 to 89 mA.
+
+A met5 strap fed at both ends over the width L drops j p L\ :sup:`2` R / (8 w), with j the current density, p the strap pitch of one rail, w its width and R = 0.0285 ohm per square. Taking the logic's 70 mW over its 1.8 mm2 everywhere gives j = 24 mA/mm2. For L = 1.94 mm and 1.6 um straps of each rail every 100 um, the drop is about 20 mV. That leaves 28 mV for met4, the vias, the rails and the macro rings, which the sign-off IR analysis checks.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the notch's south edge over the hub. A trunk runs west along the spine with a tap at the spine end of each tile and a balanced subtree up each channel to the clock gates and leaves. The output FIFO and strain port registers take their clock near the trunk's west end. The twelve ``clk0`` pins hang on their channel's subtree about 0.5 ns ahead of the register leaves.
+
+``cfg_clk`` enters on the south edge and has a small tree in the hub. It is padded with the same clock buffers and comparable wire as the ``core_clk`` trunk, so that its insertion delay at the hub registers tracks that of ``core_clk`` within about 100 ps at ss and at ff. Delay cells would not track across corners. Hold repair on the crossing paths covers what remains.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare islands hold at least 2% of the standard-cell area, 0.02 mm2 or about 1,800 cells at the first estimate. An island has about 40 cells: scan flops with and without reset, x2 and x4 NAND, NOR, AND2B and inverters, buffers, multiplexers and tie cells, with inputs tied and outputs open. They are placed as follows:
+
+* one within 30 um of the reseed select of each tracker, with at least two spare flops and the tracker's gated clock leaf as its nearest leaf
+* one within 100 um of the status register
+* one every 400 um along the spine up to the status register, which gives B0 repeaters for its long nets
+* the rest spread evenly over the channels.
+
+Metal-only revision B0
+~~~~~~~~~~~~~~~~~~~~~~
+
+After A0, diffusion through li1 and licon stay fixed. B0 changes only mcon and met1 upward, uses spare cells alone and adds or moves nothing, while any net may reroute. It carries two changes:
+
+* Reseed hold-off. After a reseed the lane ignores the error threshold for the next bin. It takes about six gates in the loop and one flop per lane, clocked from the tracker's gated clock so that a stall or bubble cannot reload it.
+* Sticky saturation flag in ``STATUS``, set when any lane clips a strain value and cleared on write. The clip flags are qualified by the FIFO write, joined at the west end and carried to the status register through the spine spares. The clear is a single core-cycle pulse, and a set in the same cycle wins.
+
+Spare flops that go into use join their nearest clock leaf and their lane's scan chain. The RTL change is a patch in ``eco/`` that make applies to a copy, and the change itself is a script on A0's routed database. The equivalence checker proves the ECO netlist equal to the patched RTL, and sign-off runs with the same limits and a ``[frozen]`` table for the base layers. A base-layer XOR against A0 shows no difference. A trial of the script is proved before A0 is signed off.
+
+Sizing parameter
+----------------
+
+``LANES`` is 4 as planned, and 2 is accepted. At 2 each lane serves two cores in alternate cycles and throughput halves (Paarl-SE interface, Sizing parameter). Both settings use twelve macros. ``LANES`` = 3 is refused at elaboration, because four cores do not divide over three lanes and three lanes would run at the half rate of two.
+
+Verification
+------------
+
+The reference model in ``model/`` computes each strain value and flag bit for bit as Paarl-SE interface, Signal processing defines them. A second script compares the fixed-point path with a floating-point version over simulated fiber regions and holds the error to worst-case bounds, which shows that the chosen widths are enough.
+
+The top-level testbench is self-checking against the model and is written from Paarl-SE interface alone, not by the RTL's author. Its runs are selected with ``+test=``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - drives and checks
+   * - ``workload``
+     - back-to-back full regions at full rate, the region interval (1,536 cycles) and the activity for power
+   * - ``backpressure``
+     - a sink that raises ``m_strain_tready`` only after TVALID, random ready, a capture region with ready low
+   * - ``sram_stall``
+     - a stall in every phase of a baseline read, at each macro boundary
+   * - ``regions``
+     - back-to-back regions with setting changes and a capture between them, short regions, framing errors
+   * - ``window``
+     - window reads under continuous regions, stalls and captures, with the 200-cycle bound asserted
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic and mid-read, an access in the first cycle after it ends
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone in mid-traffic and with a window read waiting, an access in the first cycle after it
+   * - ``reset_min``
+     - both resets at minimum length, alone and together, from a random state, in each cycle of a transfer between the clocks
+   * - ``tracker``
+     - errors at the wrap and exactly at the threshold, reseeds, low amplitude
+   * - ``gauge``
+     - gauge lengths 1 and 16, flags at region starts and across reseeds
+   * - ``commit``
+     - commits in each cycle around a region start, related writes with one commit
+   * - ``scan``
+     - entry into and exit from ``scan_mode`` with both resets asserted, clean start afterwards
+
+The same runs are repeated on a ``LANES`` = 2 build, where the outputs must match and the region interval is 3,072 cycles. The B0 bench is the same testbench and model with the two B0 changes. Test inputs that we write stand in ``tests/cases/``.
+
+``make signoff`` rebuilds the block from a clean checkout to GDS, B0 included, and runs the sign-off command with the configurations in ``signoff/``. Our own scripts cover the rest:
+
+* a scan-shift simulation through every chain, which also checks that no SRAM write occurs
+* a short four-state simulation in which no control output is unknown after reset
+* the floorplan check, which holds the placed design and the flow's settings to utilization, tile density, keep-outs, pin sides, macro orientation, spare islands, scan chains and routing layers
+* the figures the command does not measure, such as the region interval and the outline area.
+
+CI runs the lock, design and bench checks of the sign-off command, its early check on the placed database, the floorplan check, and the flow at full size through detailed routing, after which the equivalence checker proves the last netlist equal to the RTL. Each miss stands in ``signoff/pending`` with its figure until a full ``make signoff`` passes.
