@@ -1,0 +1,20 @@
+# SYNTHESIS
+SYNTH_EXE    ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# LAYOUT
+# The layout tool takes OpenROAD's Tcl; -exit ends the session after the script.
+PNR_EXE      ?= laypnr
+PNR_CMD       = $(PNR_EXE) -exit -no_init
+
+# PICTURES
+# The layout tool draws nothing, so pictures come from OpenROAD reading the DEF.
+IMAGE_EXE    ?= openroad
+IMAGE_CMD     = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_init
+
+# SIMULATION AND EQUIVALENCE
+SIM_EXE      ?= poppy
+EQUIV_EXE    ?= eqcheck
+
+TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version; $(SIM_EXE) --version; $(EQUIV_EXE) --version
