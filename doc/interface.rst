@@ -246,15 +246,13 @@ Window sum
 Lag product and lag window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lag product works on P rounded to 18 bits, R = (P + 2) >>> 2 for each part.
+The lag product works on P rounded to 18 bits, R = (P + 2) >>> 2 for each part, and is kept at full width:
 
-    Li = Ri(n)*Ri(n-1) + Rq(n)*Rq(n-1),   Lq = Rq(n)*Ri(n-1) - Ri(n)*Rq(n-1)   (35-bit exact)
+    Li = Ri(n)*Ri(n-1) + Rq(n)*Rq(n-1),   Lq = Rq(n)*Ri(n-1) - Ri(n)*Rq(n-1)   (35-bit exact), with L(0) = 0
 
-    Lr(n) = (L + 2^14) >>> 15, for each part (20-bit), with Lr(0) = 0
+    LS(n) = sum of L(k) for k = max(0, n-15) .. n   (39-bit)
 
-    LS(n) = sum of Lr(k) for k = max(0, n-15) .. n   (24-bit)
-
-Forcing Lr(0) to zero keeps the previous region out of the lag sum.
+Forcing L(0) to zero keeps the previous region out of the lag sum. Because L grows with the square of the signal, LS is brought to the CORDIC's range by a shift common to both parts. With w(v) the width of v in two's complement without redundant sign bits (for v >= 0 the bit length of v plus one, for v < 0 the bit length of -v-1 plus one), the shift of bin n is s = max(0, max(w(LSi), w(LSq)) - 23), and the CORDIC inputs are LSi >>> s and LSq >>> s, both within 23 bits. Since L fits 34 bits and LS 38 bits, s never exceeds 15. The spectral shift then stays below a quarter of the fiber noise down to a window amplitude of about 1,024, where a fixed rounding of L left it zero below about 16,384. Below that amplitude the rounding of R sets its error, as the rounding of P sets the phase error.
 
 CORDIC
 ~~~~~~
@@ -306,7 +304,7 @@ A(i) is round(atan(2^-i) * 2^18 / 2 pi):
      - 3
      - 1
 
-The phase of bin n is phi(n), the angle of S(n), and its amplitude A(n) is the magnitude of S(n), a 24-bit unsigned value that carries the CORDIC gain of about 1.647. The spectral shift sigma(n) is the angle of LS(n). The CORDIC of (0, 0) gives the angle 18,183 (the sum of A(i), rounded), which the model reproduces.
+The phase of bin n is phi(n), the angle of S(n), and its amplitude A(n) is the magnitude of S(n), a 24-bit unsigned value that carries the CORDIC gain of about 1.647. The spectral shift sigma(n) is the angle of the shifted LS(n). The CORDIC of (0, 0) gives the angle 18,183 (the sum of A(i), rounded), which the model reproduces.
 
 Unwrap tracker
 ~~~~~~~~~~~~~~
@@ -344,7 +342,7 @@ The committed set is sent to the lanes again after every reset, so the lanes alw
 Registers
 ---------
 
-The map covers 16-bit byte addresses. Every register is 32 bits wide and word aligned. Reserved bits read 0 and ignore writes. An access to an address that is not in the table, or a write to a read-only address, ends with SLVERR and changes nothing.
+The map covers 16-bit byte addresses. Every register is 32 bits wide and word aligned, and the two lowest address bits are ignored. Reserved bits read 0 and ignore writes. A read that ends with SLVERR returns 0. An access to an address that is not in the table, or a write to a read-only address, ends with SLVERR and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -407,12 +405,12 @@ The settings registers read back the staging copy. Reading them shows what the n
 
 A write with bit 0 set commits the staging copy. A write with bit 1 set arms a capture, so that the next region to start becomes a capture region. Both bits may be set together, and the commit then applies to the capture region too, although a capture region uses no setting. The write response is given once the command has reached the core domain, so a following command or region start sees it.
 
-While the core is in reset, a write with bit 1 set ends with SLVERR and arms nothing. A commit in core reset is accepted with OKAY. It updates the committed set, which the lanes receive when the core reset ends.
+While the core is in reset, a write with bit 1 set ends with SLVERR and arms nothing. A commit in core reset is accepted with OKAY, also when bit 1 is set beside it (the response is then SLVERR). It updates the committed set, which the lanes receive when the core reset ends. The register file sees the core reset through a register copy, so it treats a request as made in core reset up to six core cycles after ``rst_n`` rises. A write with neither bit set ends with OKAY and does nothing.
 
 ``STATUS``
 ~~~~~~~~~~
 
-Bit 0 is 1 while the core domain is in reset. Bit 1 is 1 from an accepted capture command until the capture region starts. Bit 2 is set when a capture region has written its last bin. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins.
+Bit 0 is 1 while the core domain is in reset. Bit 1 is 1 from an accepted capture command until the capture region starts. Bit 2 is set when a capture region has written its last bin. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them.
 
 Baseline window
 ~~~~~~~~~~~~~~~
@@ -426,7 +424,7 @@ One window read is in progress at a time. The read channel holds ``s_axil_arread
 Resets
 ------
 
-Both clocks always run. Each reset is taken through a two-stage synchronizer in its own domain and is asserted and released on its clock's edge.
+Both clocks always run. Each reset pin is asynchronous and is taken through a two-stage synchronizer in its own domain, so the logic enters and leaves reset on its clock's edge. A reset therefore takes effect just after the second edge of its clock after the pin falls, and ends just after the second edge after the pin rises. A port may complete handshakes up to and including that second edge after the fall. A transfer that is in flight when the reset takes effect is abandoned without a response. From the third edge on, the ports behind that reset handshake nothing until the reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +439,7 @@ Both clocks always run. Each reset is taken through a two-stage synchronizer in 
      - 8 ``cfg_clk`` cycles
      - Returns every register to its reset value and the AXI4-Lite port to idle. The port accepts nothing while it is low, and transfers in flight are abandoned without a response. The core domain gets a synchronized copy, which cancels a window read waiting there, drops its response, clears the capture arm and marks the lanes' settings stale, so ``s_bin_tready`` is low. Regions already in the lanes run on with their banks. After release the defaults are sent to the lanes and ``s_bin_tready`` rises within 64 ``clk`` cycles.
 
-The AXI4-Lite port accepts its first request on the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, and a request held from the first cycle completes normally. Both resets must be asserted across any change of ``scan_mode``.
+The AXI4-Lite port accepts its first request on the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, and a request held from the first cycle completes normally. The bin stream can accept its first beat once the settings have reached the lanes. Both resets must be asserted across any change of ``scan_mode``.
 
 Scan
 ----

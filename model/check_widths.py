@@ -10,8 +10,8 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 import numpy as np
 
 import fiber
-from paarl_model import (CORDIC_ANGLES, CORES, Settings, check_signed,
-                         process_core, window_sum)
+from paarl_model import (CORDIC_ANGLES, CORES, WINDOW, Settings, check_signed,
+                         lag_product, process_core, window_sum)
 
 TURN = 65536
 RADIAN = TURN / (2 * math.pi)
@@ -38,13 +38,20 @@ ANGLE_FLOOR = TABLE_ERROR + math.atan(2.0 ** -(len(CORDIC_ANGLES) - 1)) * RADIAN
 # Amplitude (magnitude LSB): mixer and CORDIC errors through the gain, final shift.
 AMPLITUDE_BOUND = GAIN * MIXER_ERROR + GAIN * CORDIC_ERROR + 1
 
-# Predicted rms (LSB) of the CORDIC angle alone, and of the window sum error across
-# the angle (S units): uniform rounding of P gives sqrt(16/12), the floored shifts
-# about 0.3 more. The measured mean square may exceed the prediction by half at most.
+# Predicted rms (LSB) of the CORDIC angle alone, and the variance across the angle
+# of the window sum (uniform rounding of 16 P terms) and of the floored CORDIC
+# shifts, referred to its input. The measured mean square may exceed the prediction
+# by half at most.
 CORDIC_RMS = 0.5
-SUM_RMS = 1.2
+CORDIC_VARIANCE = 0.11
+SUM_RMS = math.sqrt(16 / 12 + CORDIC_VARIANCE)
 AMPLITUDE_VARIANCE = (GAIN * SUM_RMS) ** 2 + 1.0
 RMS_RATIO = 1.5
+
+# Error of one part of R against P/4: rounding P to an integer (0.125 after the
+# division) and R at quarter steps (-1/4, 0, 1/4 or 1/2). Worst case and mean square.
+R_ERROR = 0.5 + 0.125
+R_SQUARE = 3 / 32 + 1 / 192
 
 
 def wrap_float(value, span=TURN):
@@ -63,7 +70,7 @@ def float_core(x, b, settings, discontinuity):
 
     rounded = mixed / 4
     lag = np.zeros_like(mixed)
-    lag[1:] = rounded[1:] * np.conj(rounded[:-1]) / 2 ** 15
+    lag[1:] = rounded[1:] * np.conj(rounded[:-1])
     lag_window = window_sum(lag)
 
     phase = np.angle(window) * RADIAN
@@ -87,26 +94,38 @@ def float_core(x, b, settings, discontinuity):
     earlier = np.zeros(count)
     earlier[g:] = unwrapped[:-g]
     difference = unwrapped - earlier
-    return dict(mixed=mixed, window=window, lag=lag, lag_window=lag_window, phase=phase,
+    return dict(mixed=mixed, window=window, rounded=rounded, lag=lag,
+                lag_window=lag_window, phase=phase,
                 shift=shift, amplitude=np.abs(window) * GAIN,
                 difference=difference, strain=difference * settings.scale / 2 ** 16)
 
 
-def lag_error(mixed):
-    # Worst-case error of each Lr term (Lr units) from rounding P, R and Lr.
-    rounded = np.abs(mixed) / 4
-    term = np.zeros(len(mixed))
-    term[1:] = ((0.625 * math.sqrt(2) * (rounded[1:] + rounded[:-1]) + 0.79) / 2 ** 15
-                + 0.5 * math.sqrt(2))
-    return window_sum(term)
+def lag_error(rounded, lag_window):
+    # Error of LS (LS units) from the rounding of P and R: the bound of its size,
+    # and the bound and variance of its part across the angle of LS. Every R(m)
+    # enters two products of the window, L(m) through conj R(m-1) and L(m+1)
+    # through R(m+1). Along a smooth phase their parts across the angle largely
+    # cancel, so that part is taken term by term.
+    count = len(rounded)
+    newest = np.arange(count)[:, None]
+    index = newest - WINDOW + np.arange(WINDOW + 1)[None, :]
+    own = (index >= 1) & (index >= newest - WINDOW + 1)
+    following = (index >= 0) & (index < newest)
+    own_factor = np.where(own, np.conj(rounded[np.clip(index - 1, 0, None)]), 0)
+    following_factor = np.where(following, rounded[np.clip(index + 1, 0, count - 1)], 0)
 
+    direction = lag_window / np.maximum(np.abs(lag_window), 1e-9)
+    across = np.conj(direction)[:, None] * own_factor - direction[:, None] * np.conj(
+        following_factor)
+    products = own.sum(axis=1)
 
-def lag_variance(mixed):
-    # Predicted variance of one part of LS (Lr units squared).
-    rounded = np.abs(mixed) / 4
-    term = np.zeros(len(mixed))
-    term[1:] = 1 / 12 + (1 / 12 + 1 / 192) * (rounded[1:] ** 2 + rounded[:-1] ** 2) / 2 ** 30
-    return window_sum(term)
+    # second-order term e(m) conj e(m-1) once per product
+    worst = R_ERROR * math.sqrt(2)
+    full = worst * (np.abs(own_factor) + np.abs(following_factor)).sum(axis=1) + (
+        worst ** 2 * products)
+    bound = worst * np.abs(across).sum(axis=1) + worst ** 2 * products
+    variance = R_SQUARE * (np.abs(across) ** 2).sum(axis=1) + 2 * R_SQUARE ** 2 * products
+    return full, bound, variance
 
 
 # FIBERS
@@ -116,9 +135,10 @@ def lag_variance(mixed):
 OPERATING_LEVEL = -28.0
 NOISE_RATIO = 0.25
 
-# The lag branch is only judged against the noise where the window amplitude
-# reaches this level. Below it the rounded lag product is mostly zero.
-SHIFT_AMPLITUDE = 2 ** 16
+# The spectral shift is judged against the noise where the window amplitude
+# reaches this level. Below it |R| is under about 10, and the rounding of R rather
+# than the noise sets the shift, as it sets the phase there.
+SHIFT_AMPLITUDE = 2 ** 10
 
 FIBERS = [
     # seed, rms, noise, loading, splice, settings
@@ -145,6 +165,12 @@ def fiber_runs(drop_bits):
         check_signed("P", mixed, 20)
         return mixed
 
+    def lag_dropped(mixed):
+        # P rounded to a multiple of 2^(2 + drop_bits) gives an R whose low
+        # drop_bits bits are zero.
+        shift = 2 + drop_bits
+        return lag_product(((mixed + (1 << (shift - 1))) >> shift) << shift)
+
     count = 1536
     for seed, rms, noise, loading, splice_at, register in FIBERS:
         rng = np.random.default_rng(seed)
@@ -160,7 +186,8 @@ def fiber_runs(drop_bits):
         settings = Settings(**register)
         for core in range(CORES):
             fixed = process_core(bins[core], baseline[core], settings,
-                                 mixer_stage=mixer_dropped if drop_bits else None)
+                                 mixer_stage=mixer_dropped if drop_bits else None,
+                                 lag_stage=lag_dropped if drop_bits else None)
             decisions = fixed.track.discontinuity
             reference = float_core(complex_bins(bins[core]), complex_bins(baseline[core]),
                                    settings, decisions)
@@ -210,7 +237,15 @@ def stage_errors(settings, fixed, reference, ideal):
     scale = settings.scale / 2 ** 16
     size = np.maximum(np.abs(reference["window"]), 1e-9)
     lag_size = np.abs(reference["lag_window"])
-    lag_bound = lag_error(reference["mixed"])
+    lag_full, lag_bound, lag_variance = lag_error(reference["rounded"],
+                                                  reference["lag_window"])
+
+    # The shift to 23 bits floors both parts, an error below one LSB of the CORDIC
+    # input, and scales the CORDIC error back to LS units.
+    step = 2.0 ** fixed.normalization
+    floored = fixed.normalization > 0
+    lag_cordic = step * (math.sqrt(2) * floored + CORDIC_ERROR)
+    lag_cordic_variance = step ** 2 * (floored / 3 + CORDIC_VARIANCE)
 
     def earlier(values):
         shifted = np.zeros(count)
@@ -222,9 +257,9 @@ def stage_errors(settings, fixed, reference, ideal):
     phase_variance = CORDIC_RMS ** 2 + (RADIAN * SUM_RMS / size) ** 2
     difference_bound = phase_bound + earlier(phase_bound)
     difference_variance = phase_variance + earlier(phase_variance)
-    shift_bound = ANGLE_FLOOR + RADIAN * (lag_bound + CORDIC_ERROR) / np.maximum(
-        lag_size - lag_bound, 1e-9)
-    shift_variance = CORDIC_RMS ** 2 + RADIAN ** 2 * lag_variance(reference["mixed"]) / (
+    shift_bound = ANGLE_FLOOR + RADIAN * (lag_bound + lag_cordic) / np.maximum(
+        lag_size - lag_full - lag_cordic, 1e-9)
+    shift_variance = CORDIC_RMS ** 2 + RADIAN ** 2 * (lag_variance + lag_cordic_variance) / (
         np.maximum(lag_size, 1e-9) ** 2)
 
     return {
@@ -275,7 +310,8 @@ def main():
     parser = argparse.ArgumentParser(
         description="Compare the fixed-point model with full-precision arithmetic.")
     parser.add_argument("--drop-bits", type=int, default=0,
-                        help="drop this many more low bits of P (to see the check fail)")
+                        help="drop this many more low bits of P and of R "
+                             "(to see the check fail)")
     arguments = parser.parse_args()
 
     tallies, bands, fibers = compare(arguments.drop_bits)
@@ -308,12 +344,15 @@ def main():
     # quantization against the fiber's own noise
     print()
     print(f"{'fiber':<18}{'dBFS':>7}{'SNR':>6}{'bins':>7}"
-          + "".join(f"{name:>12}" for name in ("phase", "amplitude", "gauge", "strain")))
+          + "".join(f"{name:>12}" for name in ("phase", "amplitude", "gauge", "strain",
+                                                "shift")))
     for seed, rms, noise, *_ in FIBERS:
         rows = [fibers[seed, stage].summary()
                 for stage in ("phase", "amplitude", "gauge difference", "strain")]
+        shift = fibers[seed, "spectral shift"].summary()
         print(f"{seed:<18}{level(rms):7.1f}{20 * math.log10(rms / noise):6.1f}"
-              f"{rows[0]['count']:7d}" + "".join(f"{row['share']:12.3f}" for row in rows))
+              f"{rows[0]['count']:7d}" + "".join(f"{row['share']:12.3f}"
+                                                  for row in rows + [shift]))
         if level(rms) >= OPERATING_LEVEL:
             for name, row in zip(("phase", "amplitude", "gauge", "strain"), rows):
                 if not row["share"] <= NOISE_RATIO:

@@ -114,10 +114,33 @@ def lag_product(mixed):
     lag = np.stack([ri * last_i + rq * last_q, rq * last_i - ri * last_q], axis=1)
     check_signed("L", lag, 35)
 
-    lag_rounded = np.zeros_like(mixed)
-    lag_rounded[1:] = (lag + (1 << 14)) >> 15
-    check_signed("Lr", lag_rounded, 20)
-    return rounded, lag_rounded
+    full = np.zeros_like(mixed)
+    full[1:] = lag
+    return rounded, full
+
+
+def significant_bits(values):
+    # Two's-complement width without redundant sign bits.
+    values = np.asarray(values, dtype=np.int64)
+    magnitude = np.where(values < 0, ~values, values)
+    width = np.frexp(magnitude)[1].astype(np.int64)
+
+    # Above 2^53 the conversion to float can round up to the next power of
+    # two, so take one off where the top bit is not set.
+    width -= (width > 0) & ((magnitude >> np.maximum(width - 1, 0)) == 0)
+    return width + 1
+
+
+def normalize(lag_window):
+    # Common right shift that brings both parts into 23 bits.
+    widest = np.maximum(significant_bits(lag_window[:, 0]),
+                        significant_bits(lag_window[:, 1]))
+    shift = np.maximum(widest - 23, 0)
+    if shift.max(initial=0) > 16:
+        raise AssertionError("LS shift exceeds 16")
+    normalized = lag_window >> shift[:, None]
+    check_signed("normalized LS", normalized, 23)
+    return normalized, shift
 
 
 def cordic(x_in, y_in):
@@ -239,6 +262,7 @@ class CoreResult:
     mixed: np.ndarray = field(repr=False)
     window: np.ndarray = field(repr=False)
     lag_window: np.ndarray = field(repr=False)
+    normalization: np.ndarray = field(repr=False)
     phase: np.ndarray = field(repr=False)
     amplitude: np.ndarray = field(repr=False)
     shift: np.ndarray = field(repr=False)
@@ -248,7 +272,8 @@ class CoreResult:
     rounded: np.ndarray = field(repr=False)
 
 
-def process_core(bins, baseline, settings, holdoff=False, mixer_stage=None):
+def process_core(bins, baseline, settings, holdoff=False, mixer_stage=None,
+                 lag_stage=None):
     bins = np.asarray(bins, dtype=np.int64).reshape(-1, 2)
     baseline = np.asarray(baseline, dtype=np.int64).reshape(-1, 2)
     count = len(bins)
@@ -260,12 +285,13 @@ def process_core(bins, baseline, settings, holdoff=False, mixer_stage=None):
     if np.abs(window).max(initial=0) > (1 << 22):
         raise AssertionError("|S| exceeds 2^22")
 
-    _, lag_rounded = lag_product(mixed)
-    lag_window = window_sum(lag_rounded)
-    check_signed("LS", lag_window, 24)
+    _, lag = (lag_stage or lag_product)(mixed)
+    lag_window = window_sum(lag)
+    check_signed("LS", lag_window, 39)
+    normalized, normalization = normalize(lag_window)
 
     phase, amplitude = cordic(window[:, 0], window[:, 1])
-    shift, _ = cordic(lag_window[:, 0], lag_window[:, 1])
+    shift, _ = cordic(normalized[:, 0], normalized[:, 1])
     low = amplitude < settings.floor
 
     track = tracker(phase, shift, low, settings.threshold, settings.gain,
@@ -286,8 +312,8 @@ def process_core(bins, baseline, settings, holdoff=False, mixer_stage=None):
     flags = (fill * FLAG_FILL + low_flag * FLAG_LOW
              + discontinuity_flag * FLAG_DISCONTINUITY
              + clipped * FLAG_CLIPPED).astype(np.int64)
-    return CoreResult(strain, flags, mixed, window, lag_window, phase,
-                      amplitude, shift, low, track, difference, rounded)
+    return CoreResult(strain, flags, mixed, window, lag_window, normalization,
+                      phase, amplitude, shift, low, track, difference, rounded)
 
 
 # STREAM FRAMING

@@ -12,7 +12,8 @@ import pytest
 
 import paarl_model as model
 from paarl_model import (Beat, Settings, cordic, gauge_strain, lag_product, mixer,
-                         pack_bins, run_stream, tracker)
+                         normalize, pack_bins, process_core, run_stream,
+                         significant_bits, tracker)
 
 HERE = Path(__file__).resolve().parent
 CASES = HERE.parent / "tests" / "cases"
@@ -73,9 +74,89 @@ def test_mixer_rounds_halves_up():
 
 def test_lag_rounding():
     mixed = np.array([[512, 0], [512, 0], [-512, 0], [2, 0], [-2, 0], [-6, 0]])
-    rounded, lag = lag_product(mixed)
+    rounded, _ = lag_product(mixed)
     assert rounded[:, 0].tolist() == [128, 128, -128, 1, 0, -1]
-    assert lag[:3, 0].tolist() == [0, 1, 0]
+
+
+def test_lag_product_full_width():
+    mixed = np.array([[512, 0], [0, 512], [-512, 0], [2, 0], [-2, 0], [-6, 0], [4, 8],
+                      [1 << 18, 0], [1 << 18, 0], [0, -(1 << 18)]])
+    _, lag = lag_product(mixed)
+    assert lag.tolist() == [[0, 0], [0, 16384], [0, 16384], [-128, 0], [0, 0], [0, 0],
+                            [-1, -2], [65536, -131072], [1 << 32, 0], [0, -(1 << 32)]]
+
+
+def test_first_lag_product_is_zero():
+    mixed = np.array([[100000, 50000], [100000, 50000]])
+    _, lag = lag_product(mixed)
+    assert lag[0].tolist() == [0, 0]
+    assert lag[1, 0] == 25000 ** 2 + 12500 ** 2
+
+
+# LAG WINDOW NORMALIZATION
+
+@pytest.mark.parametrize("value, width", [
+    (0, 1), (-1, 1), (1, 2), (-2, 2), ((1 << 22) - 1, 23), (-(1 << 22), 23),
+    (1 << 22, 24), (-(1 << 22) - 1, 24), ((1 << 38) - 1, 39), (-(1 << 38), 39),
+    (1 << 38, 40), ((1 << 62) - 1, 63), (-(1 << 63), 64),
+])
+def test_significant_bits(value, width):
+    assert significant_bits([value]).tolist() == [width]
+
+
+def test_significant_bits_against_integers():
+    values = [0, -1]
+    for bit in range(63):
+        values += [(1 << bit) - 1, 1 << bit, -(1 << bit), -(1 << bit) - 1]
+    rng = np.random.default_rng(7)
+    values += rng.integers(-(1 << 62), 1 << 62, 2000).tolist()
+    values += rng.integers(-(1 << 39), 1 << 39, 2000).tolist()
+    expected = [(v if v >= 0 else -v - 1).bit_length() + 1 for v in values]
+    assert significant_bits(values).tolist() == expected
+
+
+@pytest.mark.parametrize("parts, shift, result", [
+    ((0, 0), 0, (0, 0)),
+    ((-1, -1), 0, (-1, -1)),
+    (((1 << 22) - 1, -(1 << 22)), 0, ((1 << 22) - 1, -(1 << 22))),
+    ((1 << 22, 0), 1, (1 << 21, 0)),
+    ((0, -(1 << 22) - 1), 1, (0, -(1 << 21) - 1)),
+    ((1 << 23, -1), 2, (1 << 21, -1)),
+    (((1 << 38) - 1, -(1 << 38)), 16, ((1 << 22) - 1, -(1 << 22))),
+    ((-(1 << 38), 3), 16, (-(1 << 22), 0)),
+    (((1 << 30) + 5, -3 * (1 << 25) - 1), 9, (1 << 21, -3 * (1 << 16) - 1)),
+    ((-3 * (1 << 25) - 1, (1 << 30) + 5), 9, (-3 * (1 << 16) - 1, 1 << 21)),
+])
+def test_normalize(parts, shift, result):
+    normalized, shifts = normalize(np.array([parts], dtype=np.int64))
+    assert shifts.tolist() == [shift]
+    assert normalized.tolist() == [list(result)]
+
+
+def test_normalize_keeps_most_bits():
+    rng = np.random.default_rng(8)
+    widths = rng.integers(1, 40, (4000, 1))
+    lag_window = rng.integers(-(1 << 38), 1 << 38, (4000, 2)) >> (39 - widths)
+    normalized, shifts = normalize(lag_window)
+    assert shifts.min() == 0 and shifts.max() == 16
+    assert (normalized >= -(1 << 22)).all() and (normalized < (1 << 22)).all()
+    widest = significant_bits(normalized).max(axis=1)
+    assert (widest[shifts > 0] == 23).all()
+
+
+def test_normalize_refuses_40_bits():
+    with pytest.raises(AssertionError):
+        normalize(np.array([[1 << 38, 0]]))
+
+
+@pytest.mark.parametrize("amplitude, tolerance", [(200, 16), (30000, 2)])
+def test_spectral_shift_follows_ramp(amplitude, tolerance):
+    for slope in (1000, -7000, 20000):
+        signal = amplitude * np.exp(2j * np.pi * np.arange(64) * slope / 65536)
+        bins = np.stack([np.round(signal.real), np.round(signal.imag)], axis=1)
+        result = process_core(bins, np.tile([8192, 0], (64, 1)), Settings())
+        error = model.wrap16(result.shift[16:] - slope)
+        assert np.abs(error).max() <= tolerance
 
 
 def test_strain_rounding_and_clamp():
