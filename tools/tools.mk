@@ -18,3 +18,8 @@ SIM_EXE      ?= poppy
 EQUIV_EXE    ?= eqcheck
 
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version; $(SIM_EXE) --version; $(EQUIV_EXE) --version
+
+# PROJECT SIMULATIONS
+# The kit's cell models give the clock-gate cell; FUNCTIONAL drops their timing checks.
+SIM_RUN          = $(SIM_EXE) sim --seed 1 -DFUNCTIONAL -DUNIT_DELAY=\#0 --timescale 1ns/1ps
+CLOCK_GATE_MODEL = $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
