@@ -63,7 +63,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place check-floorplan versions clean
+.PHONY: synth floorplan place check-floorplan check-layout lanes-test model-test function-check early-check ci versions clean
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -105,6 +105,41 @@ place: floorplan
 check-floorplan: place
 	python3 flow/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan-def $(RESULTS)/2_floorplan.def \
 	    --lef $(CELL_LEF) --lef $(SRAM_LEF) --settings flow/setup.tcl
+
+check-layout: place
+	CHECK_DB=$(RESULTS)/3_place.odb $(PNR_CMD) flow/check_layout.tcl
+
+# SIMULATION
+# The sign-off bench runs inside the sign-off command; these are the project's own runs of the LANES = 2 build and of
+# the refused LANES = 3 build.
+KIT_MODELS = $(SRAM_DIR)/verilog/$(SRAM_NAME).v
+
+lanes-test:
+	@mkdir -p build/lanes
+	$(SIM_RUN) --top paarl_se_lanes2_tb $(RTL_FILES) tb/paarl_se_lanes2_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
+	    > build/lanes/lanes2.log 2>&1 || { tail -20 build/lanes/lanes2.log; exit 1; }
+	@grep -qx 'BENCH PASS' build/lanes/lanes2.log && ! grep -q 'BENCH FAIL' build/lanes/lanes2.log || \
+	    { tail -20 build/lanes/lanes2.log; exit 1; }
+	@if $(SIM_RUN) --top paarl_se_lanes3_tb $(RTL_FILES) tb/paarl_se_lanes3_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
+	    > build/lanes/lanes3.log 2>&1; then echo "LANES = 3 elaborated"; exit 1; fi
+	@grep -q lanes_must_be_2_or_4 build/lanes/lanes3.log || { tail -20 build/lanes/lanes3.log; exit 1; }
+	@echo "lanes-test: LANES = 2 passes, LANES = 3 is refused"
+
+model-test:
+	python3 -m pytest -q model/
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+function-check:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+early-check: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci: model-test lanes-test function-check check-floorplan check-layout early-check
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -32,6 +32,11 @@ set_timing_derate -cell_delay -late 1.10 $sram_lib_cell
 # without that limit, and this design-wide limit, two thirds of the cells' own, holds those pins instead.
 set_max_transition 1.0 [current_design]
 
+# UNWRAP LOOP
+# The metal-only revision puts a spare gate into the reseed select of this one-cycle loop, so every path into the
+# tracker's slope register is held 1.5 ns inside the core period.
+set_max_delay 8.115 -to [get_cells {gen_lane*.u_lane.u_dsp.u_tracker.u_slope.taps*}]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -424,7 +424,7 @@ One window read is in progress at a time. The read channel holds ``s_axil_arread
 Resets
 ------
 
-Both clocks always run. Each reset pin is asynchronous and is taken through a two-stage synchronizer in its own domain, so the logic enters and leaves reset on its clock's edge. A reset therefore takes effect just after the second edge of its clock after the pin falls, and ends just after the second edge after the pin rises. A port may complete handshakes up to and including that second edge after the fall. A transfer that is in flight when the reset takes effect is abandoned without a response. From the third edge on, the ports behind that reset handshake nothing until the reset has ended.
+Both clocks always run. Each reset pin is asynchronous and is taken through a two-stage synchronizer in its own domain, so the logic enters and leaves reset just after the second edge of its clock after the pin changes. The handshake outputs of the ports behind a reset (``s_bin_tready`` and ``m_strain_tvalid`` for ``rst_n``, the AXI4-Lite ready and valid outputs for ``cfg_rst_n``) are also gated by the pin itself, so no port handshakes while its reset pin is low. A transfer that is in flight when the pin falls is abandoned without a response.
 
 .. list-table::
    :header-rows: 1
