@@ -133,7 +133,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 function-check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early-check: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early

@@ -419,7 +419,7 @@ A read of ``BASELINE`` returns the stored word of core c at bin b. Bins 1,536 to
 
 The baseline memory of a bin is also read by processing and written by capture. A window read is served in a cycle in which the lane neither reads nor writes that memory, which includes every stalled or idle cycle. When a window read has waited 64 core cycles, ingress holds ``s_bin_tready`` low for one cycle, and that idle cycle serves the read when it reaches the memory. A window read therefore returns within 200 core cycles of its address handshake, and the testbench checks that bound. A window read that meets a capture of the same bin returns either the old or the new word.
 
-One window read is in progress at a time. The read channel holds ``s_axil_arready`` low until the previous read has answered.
+One read is in progress at a time. The read channel holds ``s_axil_arready`` low from a read's address handshake until its response has been taken, and for a window read until the answer has come back from the lane. The write channel likewise takes one write at a time and holds ``s_axil_awready`` and ``s_axil_wready`` low until the write response has been taken.
 
 Resets
 ------
@@ -439,7 +439,7 @@ Both clocks always run. Each reset pin is asynchronous and is taken through a tw
      - 8 ``cfg_clk`` cycles
      - Returns every register to its reset value and the AXI4-Lite port to idle. The port accepts nothing while it is low, and transfers in flight are abandoned without a response. The core domain gets a synchronized copy, which cancels a window read waiting there, drops its response, clears the capture arm and marks the lanes' settings stale, so ``s_bin_tready`` is low. Regions already in the lanes run on with their banks. After release the defaults are sent to the lanes and ``s_bin_tready`` rises within 64 ``clk`` cycles.
 
-The AXI4-Lite port accepts its first request on the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, and a request held from the first cycle completes normally. The bin stream can accept its first beat once the settings have reached the lanes. Both resets must be asserted across any change of ``scan_mode``.
+The AXI4-Lite port accepts its first request on the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, and a request held from the first cycle completes normally. The bin stream can accept its first beat once the settings have reached the lanes. Both resets must be asserted across any change of ``scan_mode``. While ``scan_mode`` is 1 the synchronizers are bypassed, so each reset acts on the logic at once and ends at once, and the AXI4-Lite port can take a request on the first ``cfg_clk`` edge after ``cfg_rst_n`` rises.
 
 Scan
 ----
