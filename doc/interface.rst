@@ -410,7 +410,7 @@ While the core is in reset, a write with bit 1 set ends with SLVERR and arms not
 ``STATUS``
 ~~~~~~~~~~
 
-Bit 0 is 1 while the core domain is in reset. Bit 1 is 1 from an accepted capture command until the capture region starts. Bit 2 is set when a capture region has written its last bin. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them.
+Bit 0 is 1 while the core domain is in reset. Bit 1 is 1 from an accepted capture command until the capture region starts. Bit 2 is set when a capture region has written its last bin. A capture region that a new region start interrupts writes the bins it received and does not set bit 2. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them.
 
 Baseline window
 ~~~~~~~~~~~~~~~

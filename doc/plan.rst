@@ -59,7 +59,7 @@ All flops are mux-D scan flops, ``sdfxtp``, or ``sdfrtp`` where they have a rese
 Pipeline
 --------
 
-Stage counts are first estimates against the stage budget below. Both CORDIC branches are 22 stages from the mixer output, so the alignment delay is the lag product and lag window (5) less the window sum (2).
+Stage counts are those of the RTL, sized against the stage budget below. The datapath of a lane (``lane_dsp``) is 30 stages. The phase CORDIC ends at stage 21 and the spectral-shift CORDIC at stage 25, behind the lag product, lag window and normalizer, so the alignment delay of the phase branch is the difference, 4 stages.
 
 .. list-table::
    :header-rows: 1
@@ -76,22 +76,25 @@ Stage counts are first estimates against the stage budget below. Both CORDIC bra
      - 2
    * - mixer
      - bin times conjugate baseline, four 16x16 products, rounding to 20 bits
-     - 3
+     - 2
    * - window sum
      - 16-bin sliding sum of the product
      - 2
    * - lag product
-     - product times conjugate of the previous product, on 18-bit operands
+     - product times conjugate of the previous product, on 18-bit operands, kept at 35 bits
      - 3
    * - lag window
-     - 16-bin sliding sum of the lag product
+     - 16-bin sliding sum of the lag product, 39 bits
      - 2
+   * - normalizer
+     - common shift of both parts of the lag sum into 23 bits
+     - 1
    * - CORDIC (two)
      - prerotation and 16 vectoring iterations, one a stage
      - 17
    * - alignment
      - delay of the first branch to meet the lag branch, phase step and floor compare
-     - 3
+     - 4
    * - unwrap tracker
      - one step per bin per cycle
      - 1
@@ -102,7 +105,7 @@ Stage counts are first estimates against the stage budget below. Both CORDIC bra
      - lane output register, spine register, FIFO and port register at the west edge
      - 3
 
-From pin to pin either branch has 38 register stages, plus the time a beat spends in the FIFO.
+From pin to pin a beat passes 38 register stages, plus the time it spends in the FIFO.
 
 Timing budgets
 --------------

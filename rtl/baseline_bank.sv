@@ -78,9 +78,13 @@ module baseline_bank #(
             .gclk        (capture_clk[m])
         );
 
+        logic [31:0] stored;
+
         always_ff @(posedge capture_clk[m]) begin
-            capture[m] <= dout[m];
+            stored <= dout[m];
         end
+
+        assign capture[m] = stored;
     end
 
     // MACRO SELECT
@@ -93,8 +97,19 @@ module baseline_bank #(
         .gclk        (select_clk)
     );
 
+    logic [31:0] selected;
+
+    always_comb begin
+        selected = capture[0];
+        for (int m = 1; m < MACROS; m++) begin
+            if (select_macro == 3'(m)) begin
+                selected = capture[m];
+            end
+        end
+    end
+
     always_ff @(posedge select_clk) begin
-        baseline <= capture[select_macro];
+        baseline <= selected;
     end
 
     // WINDOW CAPTURE

@@ -26,7 +26,7 @@ module egress #(
     // Beats that can still arrive after advance falls: one each from the
     // advance register here, the lanes' advance registers, the lanes' output
     // registers and the spine register. Two more are kept as margin.
-    localparam int DEPTH = 16;
+    localparam int DEPTH = 8;
     localparam int ROUND_TRIP = 4;
     localparam int MARGIN = 2;
     localparam int OCCUPANCY = $clog2(DEPTH + 2);
@@ -125,10 +125,12 @@ module egress #(
         .push_data (push_data),
         .out_valid (fifo_valid),
         .out_data  (fifo_data),
-        .out_ready (m_strain_tready & rst_pin_n),
+        .out_ready (m_strain_tready),
         .occupancy (occupancy)
     );
 
+    // The port reset masks the handshake until the synchronized reset has
+    // emptied the FIFO
     assign m_strain_tvalid = fifo_valid & rst_pin_n;
     assign m_strain_tdata = fifo_data[63:0];
     assign m_strain_tuser = fifo_data[79:64];

@@ -52,8 +52,9 @@ module ingress #(
     end
 
     // SETTINGS HOLD
-    // The hold outlasts settings_stale by a few cycles, so that the last item
-    // has passed the lanes' bus register before a region start can load a bank.
+    // The hold outlasts settings_stale by two cycles, one for the lanes' bus
+    // register and one for their copy, so that a region start popped after it
+    // loads a whole set.
     logic       stale;
     logic [2:0] settle;
     logic [2:0] settle_next;
@@ -85,11 +86,12 @@ module ingress #(
     // CAPTURE ARM
     // A region start takes the arm when it is accepted at the port.
     logic armed;
+    logic buffer_ready;
     logic take;
     logic take_start;
     logic start_capture;
 
-    assign take = s_bin_tvalid & s_bin_tready;
+    assign take = s_bin_tvalid & buffer_ready;
     assign take_start = take & s_bin_tuser[0];
     assign start_capture = s_bin_tuser[0] & (armed | capture_arm) & cfg_rst_core_n;
     assign capture_armed = armed;
@@ -105,7 +107,6 @@ module ingress #(
     end
 
     // INPUT BUFFER
-    logic                    buffer_ready;
     logic                    head_valid;
     logic [BUFFER_WIDTH-1:0] head;
     logic                    pop;
@@ -114,6 +115,9 @@ module ingress #(
     logic                    head_start;
     logic                    head_capture;
 
+    // The synchronized reset lags the port by two cycles, so the port reset
+    // masks the handshake for those cycles. What the buffer takes in them is
+    // cleared by the synchronized reset.
     assign s_bin_tready = buffer_ready & rst_pin_n;
 
     skid_buffer #(
@@ -123,7 +127,7 @@ module ingress #(
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .hold      (hold_next),
-        .in_valid  (s_bin_tvalid & rst_pin_n),
+        .in_valid  (s_bin_tvalid),
         .in_ready  (buffer_ready),
         .in_data   ({start_capture, s_bin_tuser[0], s_bin_tlast, s_bin_tdata}),
         .out_valid (head_valid),

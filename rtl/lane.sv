@@ -77,6 +77,7 @@ module lane #(
     word_t                   word_in;
     tag_t  [STAGES-1:0]      tag;
     word_t [STAGES-1:0]      word;
+    word_t [STAGES-1:0]      word_next;
     logic  [STAGES-1:0]      word_enable;
     logic  [STAGES-1:0]      word_clk;
 
@@ -108,6 +109,8 @@ module lane #(
     assign word_enable[2] = advance_q & tag[1].valid & ~tag[1].capture;
     assign word_enable[3] = advance_q & tag[2].valid & ~tag[2].capture;
 
+    assign word_next = {word[STAGES-2:0], word_in};
+
     for (genvar k = 0; k < STAGES; k++) begin : gen_stage
         clock_gate u_gate (
             .clk         (clk),
@@ -116,19 +119,19 @@ module lane #(
             .gclk        (word_clk[k])
         );
 
+        word_t stored;
+
         (* keep *)
         always_ff @(posedge word_clk[k]) begin
-            if (k == 0) begin
-                word[k] <= word_in;
-            end else begin
-                word[k] <= word[k-1];
-            end
+            stored <= word_next[k];
         end
+
+        assign word[k] = stored;
     end
 
     // PORT 0 ACCESS
-    // Macro m holds bins 512m to 512m+511 of the first core, macro m+3 those
-    // of the second
+    // Macro m holds bins 512m to 512m+511 of the first core, and macro m+3
+    // the same bins of the second.
     function automatic logic [2:0] macro_of(input logic core, input logic [1:0] part);
         if (CORES == 2 && core) begin
             return {1'b0, part} + 3'd3;
@@ -295,6 +298,7 @@ module lane #(
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
+        .scan_mode      (scan_mode),
         .advance        (advance_q),
         .in_valid       (tag[3].valid & ~tag[3].capture),
         .in_first       (tag[3].first),

@@ -26,7 +26,7 @@ module lane_settings (
     // are equal in all lanes, so that synthesis does not join them across the die.
     logic        bus_valid;
     logic [3:0]  bus_addr;
-    logic [31:0] bus_data;
+    logic [23:0] bus_data;        // no item is wider than the floor
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -41,7 +41,7 @@ module lane_settings (
     always_ff @(posedge clk) begin
         if (set_valid) begin
             bus_addr <= set_addr;
-            bus_data <= set_data;
+            bus_data <= set_data[23:0];
         end
     end
 
@@ -85,14 +85,26 @@ module lane_settings (
             .gclk        (bank_clk[b])
         );
 
+        logic [15:0] stored_threshold;
+        logic [23:0] stored_floor;
+        logic [3:0]  stored_gauge;
+        logic [15:0] stored_scale;
+        logic [2:0]  stored_gain;
+
         (* keep *)
         always_ff @(posedge bank_clk[b]) begin
-            bank_threshold[b] <= threshold;
-            bank_floor[b]     <= floor;
-            bank_gauge[b]     <= gauge;
-            bank_scale[b]     <= scale;
-            bank_gain[b]      <= gain;
+            stored_threshold <= threshold;
+            stored_floor     <= floor;
+            stored_gauge     <= gauge;
+            stored_scale     <= scale;
+            stored_gain      <= gain;
         end
+
+        assign bank_threshold[b] = stored_threshold;
+        assign bank_floor[b] = stored_floor;
+        assign bank_gauge[b] = stored_gauge;
+        assign bank_scale[b] = stored_scale;
+        assign bank_gain[b] = stored_gain;
     end
 
 endmodule

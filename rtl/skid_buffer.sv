@@ -68,9 +68,13 @@ module skid_buffer #(
             .gclk        (entry_clk[k])
         );
 
+        logic [WIDTH-1:0] stored;
+
         always_ff @(posedge entry_clk[k]) begin
-            entry[k] <= in_data;
+            stored <= in_data;
         end
+
+        assign entry[k] = stored;
     end
 
 endmodule

@@ -67,9 +67,13 @@ module strain_fifo #(
             .gclk        (entry_clk[k])
         );
 
+        logic [WIDTH-1:0] stored;
+
         always_ff @(posedge entry_clk[k]) begin
-            entry[k] <= push_data;
+            stored <= push_data;
         end
+
+        assign entry[k] = stored;
     end
 
     // PORT REGISTER
