@@ -133,8 +133,11 @@ module egress #(
     // emptied the FIFO
     assign m_strain_tvalid = fifo_valid & rst_pin_n;
     assign m_strain_tdata = fifo_data[63:0];
-    assign m_strain_tuser = fifo_data[79:64];
-    assign m_strain_tlast = fifo_data[80];
+
+    // The FIFO words have no reset, so the sideband is masked while empty to
+    // keep the control outputs defined from reset on
+    assign m_strain_tuser = fifo_data[79:64] & {16{fifo_valid}};
+    assign m_strain_tlast = fifo_data[80] & fifo_valid;
 
     // ADVANCE
     always_ff @(posedge clk or negedge rst_n) begin
