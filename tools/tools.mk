@@ -23,3 +23,15 @@ TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) -version; $(SIM_EXE) --versio
 # The kit's cell models give the clock-gate cell; FUNCTIONAL drops their timing checks.
 SIM_RUN          = $(SIM_EXE) sim --seed 1 -DFUNCTIONAL -DUNIT_DELAY=\#0 --timescale 1ns/1ps
 CLOCK_GATE_MODEL = $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
+
+# NETLIST CHECKS
+# A netlist runs on the kit's functional cell models without delay, from an unknown start. $(1) is the testbench
+# module and $(2) an optional include folder.
+SIM_THREADS  := 4
+CELL_MODELS   = $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v
+GATE_SIM_RUN  = $(SIM_EXE) sim --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#0 \
+                --timescale 1ns/1ps --top $(1) $(if $(2),-I$(2))
+
+# $(1) work folder, $(2) netlist without the scan_out ports, $(3) label of the result line
+EQUIV_THREADS := 8
+EQUIV_RUN      = NUM_THREADS=$(EQUIV_THREADS) sh tools/equiv.sh $(1) $(2) '$(3)'
