@@ -203,6 +203,7 @@ module paarl_se_tb;
   logic [31:0]  count_words [3];
   int           in_total;
   int           out_total;
+  int           case_lines;                 // out.hex lines, before any appended region
   int           region_total;
   int           in_first    [MAX_REGIONS];
   int           in_count    [MAX_REGIONS];
@@ -255,6 +256,7 @@ module paarl_se_tb;
     $readmemh({folder, "count.hex"}, count_words);
     in_total = int'(count_words[0]);
     out_total = int'(count_words[1]);
+    case_lines = out_total;
     region_total = int'(count_words[2]);
     if (in_total <= 0 || in_total > MAX_BEATS || out_total > MAX_BEATS || region_total <= 0 || region_total > MAX_REGIONS) begin
       fail($sformatf("case %s is missing or out of range (%0d beats in, %0d out, %0d regions)", name, in_total, out_total, region_total));
@@ -484,8 +486,9 @@ module paarl_se_tb;
           detail = {detail, $sformatf(" core %0d strain %0d flags %b, expected %0d flags %b;", core,
                     $signed(m_strain_tdata[core * 16 +: 16]), m_strain_tuser[core * 4 +: 4],
                     $signed(want[core * 16 +: 16]), want[64 + core * 4 +: 4])};
-      fail($sformatf("case %s strain beat %0d (out.hex line %0d, region %0d bin %0d): expected data %h tuser %h tlast %b, got data %h tuser %h tlast %b;%s",
-                     case_name, strain_received, index + 1, region, index - out_first[region], want[63:0], want[79:64], want[80],
+      fail($sformatf("case %s strain beat %0d (%s, region %0d bin %0d): expected data %h tuser %h tlast %b, got data %h tuser %h tlast %b;%s",
+                     case_name, strain_received, index < case_lines ? $sformatf("out.hex line %0d", index + 1) : "appended region",
+                     region, index - out_first[region], want[63:0], want[79:64], want[80],
                      m_strain_tdata, m_strain_tuser, m_strain_tlast, detail));
     end
   endfunction
@@ -1225,6 +1228,285 @@ module paarl_se_tb;
     join
   endtask
 
+  // FULL-SCALE REGIONS
+  // The cases keep well inside the input range, so regions of full-scale bins are appended here with their
+  // strain beats worked out from the arithmetic of the interface. The baseline is one word for every bin.
+  localparam int DIRECTED_BINS = 48;
+  localparam int CORDIC_ANGLE [16] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1};
+
+  logic [31:0] directed_words [4][DIRECTED_BINS];
+  int          model_strain [4][DIRECTED_BINS];
+  logic [3:0]  model_flags  [4][DIRECTED_BINS];
+
+  function automatic longint wrap_signed(longint value, int bits);
+    longint span;
+    span = longint'(1) << bits;
+    value = value & (span - 1);
+    return value >= span / 2 ? value - span : value;
+  endfunction
+
+  // Two's-complement width without redundant sign bits
+  function automatic int signed_width(longint value);
+    longint rest;
+    int width;
+    rest = value < 0 ? -value - 1 : value;
+    width = 1;
+    while (rest != 0) begin
+      rest = rest >>> 1;
+      width++;
+    end
+    return width;
+  endfunction
+
+  function automatic void cordic(longint x_in, longint y_in, output int angle, output longint magnitude);
+    longint x;
+    longint y;
+    longint z;
+    longint x_next;
+    x = x_in * 4;
+    y = y_in * 4;
+    z = 0;
+    if (x < 0 && y >= 0) begin
+      x_next = y;
+      y = -x;
+      z = 65536;
+      x = x_next;
+    end else if (x < 0) begin
+      x_next = -y;
+      y = x;
+      z = -65536;
+      x = x_next;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + CORDIC_ANGLE[i];
+      end else begin
+        x_next = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - CORDIC_ANGLE[i];
+      end
+      x = x_next;
+    end
+    angle = int'(wrap_signed((z + 2) >>> 2, 16));
+    magnitude = x >>> 2;
+  endfunction
+
+  function automatic void mix(logic [31:0] word, logic [31:0] base, output longint mixed_i, output longint mixed_q);
+    longint xi;
+    longint xq;
+    longint bi;
+    longint bq;
+    xi = longint'($signed(word[31:16]));
+    xq = longint'($signed(word[15:0]));
+    bi = longint'($signed(base[31:16]));
+    bq = longint'($signed(base[15:0]));
+    mixed_i = (xi * bi + xq * bq + 4096) >>> 13;
+    mixed_q = (xq * bi - xi * bq + 4096) >>> 13;
+  endfunction
+
+  function automatic longint full_window_amplitude(logic [31:0] word, logic [31:0] base);
+    longint mixed_i;
+    longint mixed_q;
+    longint amplitude;
+    int angle;
+    mix(word, base, mixed_i, mixed_q);
+    cordic(16 * mixed_i, 16 * mixed_q, angle, amplitude);
+    return amplitude;
+  endfunction
+
+  function automatic void model_core(int core, int count, logic [31:0] base, logic [31:0] values [SETTINGS]);
+    longint mixed_i [DIRECTED_BINS];
+    longint mixed_q [DIRECTED_BINS];
+    longint lag_i [DIRECTED_BINS];
+    longint lag_q [DIRECTED_BINS];
+    int     phase [DIRECTED_BINS];
+    longint amplitude [DIRECTED_BINS];
+    int     shift [DIRECTED_BINS];
+    bit     low [DIRECTED_BINS];
+    bit     reseed [DIRECTED_BINS];
+    longint unwrapped [DIRECTED_BINS];
+    longint rounded_i;
+    longint rounded_q;
+    longint last_i;
+    longint last_q;
+    longint sum_i;
+    longint sum_q;
+    longint lag_sum_i;
+    longint lag_sum_q;
+    longint unused;
+    longint total;
+    longint difference;
+    longint product;
+    int     normal;
+    int     measured;
+    int     error;
+    int     slope;
+    longint step;
+    int     gauge_length;
+    bit     flagged;
+
+    // Mixer and lag product
+    last_i = 0;
+    last_q = 0;
+    for (int n = 0; n < count; n++) begin
+      mix(directed_words[core][n], base, mixed_i[n], mixed_q[n]);
+      rounded_i = (mixed_i[n] + 2) >>> 2;
+      rounded_q = (mixed_q[n] + 2) >>> 2;
+      lag_i[n] = n == 0 ? 0 : rounded_i * last_i + rounded_q * last_q;
+      lag_q[n] = n == 0 ? 0 : rounded_q * last_i - rounded_i * last_q;
+      last_i = rounded_i;
+      last_q = rounded_q;
+    end
+
+    // Windows, normalizer and both CORDICs
+    for (int n = 0; n < count; n++) begin
+      sum_i = 0;
+      sum_q = 0;
+      lag_sum_i = 0;
+      lag_sum_q = 0;
+      for (int k = (n > 15 ? n - 15 : 0); k <= n; k++) begin
+        sum_i += mixed_i[k];
+        sum_q += mixed_q[k];
+        lag_sum_i += lag_i[k];
+        lag_sum_q += lag_q[k];
+      end
+      normal = signed_width(lag_sum_i) > signed_width(lag_sum_q) ? signed_width(lag_sum_i) : signed_width(lag_sum_q);
+      normal = normal > 23 ? normal - 23 : 0;
+      cordic(sum_i, sum_q, phase[n], amplitude[n]);
+      cordic(lag_sum_i >>> normal, lag_sum_q >>> normal, shift[n], unused);
+      low[n] = amplitude[n] < longint'(values[1][23:0]);
+    end
+
+    // Unwrap tracker
+    slope = 0;
+    total = 0;
+    reseed[0] = 1'b0;
+    unwrapped[0] = 0;
+    for (int n = 1; n < count; n++) begin
+      measured = int'(wrap_signed(phase[n] - phase[n - 1], 16));
+      error = int'(wrap_signed(measured - slope, 16));
+      reseed[n] = (error < 0 ? -error : error) > int'(values[0][15:0]) || low[n];
+      if (reseed[n]) begin
+        step = shift[n];
+        slope = shift[n];
+      end else begin
+        step = slope + error;
+        slope = int'(wrap_signed(slope + (error >>> values[4][2:0]), 16));
+      end
+      total = (total + step) & 64'h3F_FFFF;
+      unwrapped[n] = total;
+    end
+
+    // Gauge, scale and flags
+    gauge_length = int'(values[2][3:0]) + 1;
+    for (int n = 0; n < count; n++) begin
+      difference = wrap_signed(unwrapped[n] - (n >= gauge_length ? unwrapped[n - gauge_length] : 0), 22);
+      product = (difference * longint'(values[3][15:0]) + 32768) >>> 16;
+      model_strain[core][n] = product > 32767 ? 32767 : product < -32768 ? -32768 : int'(product);
+      flagged = 1'b0;
+      for (int m = n - gauge_length + 1; m <= n; m++)
+        if (m >= 0 && reseed[m])
+          flagged = 1'b1;
+      model_flags[core][n] = {longint'(model_strain[core][n]) != product, flagged,
+                              low[n] || (n >= gauge_length && low[n - gauge_length]), n < gauge_length + 15};
+    end
+  endfunction
+
+  function automatic void constant_bins(logic [31:0] words [4]);
+    for (int core = 0; core < 4; core++)
+      for (int n = 0; n < DIRECTED_BINS; n++)
+        directed_words[core][n] = words[core];
+  endfunction
+
+  // Bins of the largest radius that keeps both parts within 16 bits, turning by a fixed step per bin
+  function automatic void ramp_bins(int steps [4]);
+    real turn;
+    for (int core = 0; core < 4; core++)
+      for (int n = 0; n < DIRECTED_BINS; n++) begin
+        turn = 2.0 * 3.141592653589793 * real'(n * steps[core]) / 65536.0;
+        directed_words[core][n] = {16'($rtoi($floor(32767.0 * $cos(turn) + 0.5))), 16'($rtoi($floor(32767.0 * $sin(turn) + 0.5)))};
+      end
+  endfunction
+
+  // Appends a region of the directed bins to the loaded case, with its expected beats unless it is a capture
+  task automatic append_region(int kind, logic [31:0] values [SETTINGS], logic [31:0] base, int count);
+    int region;
+    logic [63:0] data;
+    logic [15:0] user;
+
+    region = region_total;
+    cfg_words[region * 8] = 32'(kind);
+    for (int i = 0; i < SETTINGS; i++)
+      cfg_words[region * 8 + 1 + i] = values[i];
+    cfg_words[region * 8 + 6] = 32'(count);
+    cfg_words[region * 8 + 7] = 32'h0;
+    if (kind == 0)
+      for (int core = 0; core < 4; core++)
+        model_core(core, count, base, values);
+
+    in_first[region] = in_total;
+    in_count[region] = count;
+    out_first[region] = kind == 0 ? out_total : -1;
+    out_count[region] = kind == 0 ? count : 0;
+    for (int n = 0; n < count; n++) begin
+      in_words[in_total] = {8'(region), 6'd0, n == count - 1, n == 0, directed_words[3][n], directed_words[2][n],
+                            directed_words[1][n], directed_words[0][n]};
+      beat_bin[in_total] = n;
+      beat_capture[in_total] = kind == 1;
+      beat_framing[in_total] = 1'b0;
+      in_total++;
+      if (kind == 0) begin
+        for (int core = 0; core < 4; core++) begin
+          data[core * 16 +: 16] = 16'(model_strain[core][n]);
+          user[core * 4 +: 4] = model_flags[core][n];
+        end
+        out_words[out_total] = {8'(region), 7'd0, n == count - 1, user, data};
+        out_total++;
+      end
+    end
+    region_total++;
+  endtask
+
+  // Full-scale bins against a baseline of -32768 in both parts. On the axes the floor sits exactly at the
+  // full-window amplitude of core 0, then one above it, so that the magnitude is checked to the unit. The
+  // diagonal (-32768, -32768) gives |S| = 2^22, the largest sum allowed. The ramps turn at full scale, and
+  // the gauge of core 2 clips.
+  task automatic run_full_scale();
+    logic [31:0] base;
+    logic [31:0] values [SETTINGS];
+    longint      amplitude;
+    int          first;
+
+    base = 32'h8000_8000;
+    first = region_total;
+    for (int i = 0; i < SETTINGS; i++)
+      values[i] = staging[i];
+    constant_bins('{base, base, base, base});
+    append_region(1, values, base, DIRECTED_BINS);
+
+    constant_bins('{32'h8000_0000, 32'h0000_8000, 32'h7FFF_0000, 32'h0000_7FFF});
+    amplitude = full_window_amplitude(directed_words[0][0], base);
+    values = '{32'h0000_2000, 32'(amplitude), 32'h0000_000F, 32'h0000_FFFF, 32'h0000_0003};
+    append_region(0, values, base, DIRECTED_BINS);
+    values = '{32'h0000_0000, 32'(amplitude + 1), 32'h0000_0000, 32'h0000_8000, 32'h0000_0000};
+    append_region(0, values, base, DIRECTED_BINS);
+
+    constant_bins('{32'h8000_8000, 32'h7FFF_7FFF, 32'h7FFF_8000, 32'h8000_7FFF});
+    amplitude = full_window_amplitude(directed_words[0][0], base);
+    values = '{32'h0000_FFFF, 32'(amplitude), 32'h0000_0007, 32'h0000_FFFF, 32'h0000_0007};
+    append_region(0, values, base, DIRECTED_BINS);
+
+    ramp_bins('{1024, -2048, 3000, -600});
+    values = '{32'h0000_2000, 32'h0000_1000, 32'h0000_000F, 32'h0000_FFFF, 32'h0000_0002};
+    append_region(0, values, base, DIRECTED_BINS);
+
+    play_regions(first, region_total - 1);
+    wait_drain(4000, 64);
+    wait_captures();
+  endtask
+
   // Every run reads the ID register once.
   task automatic check_id();
     read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY);
@@ -1527,11 +1809,20 @@ module paarl_se_tb;
     write_expect(ADDR_COMMAND, 32'h2, SLVERR);
     read_expect(baseline_address(0, 3), 32'h0, 32'h0, SLVERR);
     write_expect(ADDR_GAUGE, region_setting(3, 2), OKAY);
+    staging[2] = region_setting(3, 2);
+    commit_settings(32'h1);
     write_expect(ADDR_SCALE, region_setting(3, 3), OKAY);
     write_expect(setting_address(4), region_setting(3, 4), OKAY);
     for (int i = 0; i < SETTINGS; i++)
       staging[i] = region_setting(3, i);
-    commit_settings(32'h1);
+
+    // The capture bit is refused and the commit beside it still goes in, so region r3 runs on the whole set
+    write_expect(ADDR_COMMAND, 32'h3, SLVERR);
+    for (int i = 0; i < SETTINGS; i++)
+      committed[i] = staging[i];
+    read_status(status);
+    if (status[3:0] !== 4'b0001)
+      fail($sformatf("STATUS %h after a refused capture in core reset, expected bit 0 alone", status));
     read_expect(ADDR_THRESHOLD, region_setting(3, 0), 32'hFFFF_FFFF, OKAY);
     config_done[3] = 1'b1;
     config_started[3] = 1'b1;
@@ -1671,16 +1962,27 @@ module paarl_se_tb;
   task automatic check_register_map();
     logic [1:0] response;
     bit completed;
+    logic [31:0] value;
 
     for (int i = 0; i < SETTINGS; i++)
       read_expect(setting_address(i), setting_default(i), 32'hFFFF_FFFF, OKAY);
     read_expect(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, OKAY);
     read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, OKAY);
 
-    // Reserved bits
+    // Reserved bits, then each byte strobe alone with the inverse of the register, so that any byte written
+    // without its strobe shows
     for (int i = 0; i < SETTINGS; i++) begin
       write_expect(setting_address(i), 32'hFFFF_FFFF, OKAY);
       read_expect(setting_address(i), setting_mask(i), 32'hFFFF_FFFF, OKAY);
+      value = setting_mask(i);
+      for (int lane = 0; lane < 4; lane++) begin
+        axi_write(setting_address(i), ~value, 4'(1 << lane), response, completed);
+        if (response !== OKAY)
+          fail($sformatf("write to %h with strobes %b answered %0d", setting_address(i), 4'(1 << lane), response));
+        value = (value ^ (32'hFF << (8 * lane))) & setting_mask(i);
+        read_expect(setting_address(i), value, 32'hFFFF_FFFF, OKAY);
+      end
+      write_expect(setting_address(i), 32'hFFFF_FFFF, OKAY);
     end
 
     // Byte strobes
@@ -1716,6 +2018,137 @@ module paarl_se_tb;
     read_expect(baseline_address(0, 1536), 32'h0, 32'h0, SLVERR);
     read_expect(baseline_address(3, 2047), 32'h0, 32'h0, SLVERR);
     read_expect(ADDR_SCALE, 32'h0077, 32'hFFFF_FFFF, OKAY);
+
+    // A second request waits while a response is held back
+    held_write(ADDR_THRESHOLD, 32'h0000_0123, ADDR_GAUGE, 32'h0000_0009);
+    read_expect(ADDR_THRESHOLD, 32'h0000_0123, 32'hFFFF_FFFF, OKAY);
+    read_expect(ADDR_GAUGE, 32'h0000_0009, 32'hFFFF_FFFF, OKAY);
+    held_read(ADDR_THRESHOLD, 32'h0000_0123, 32'hFFFF_FFFF, ADDR_GAUGE, 32'h0000_0009);
+    held_read(baseline_address(2, 600), 32'h0, 32'h0, ADDR_ID, ID_VALUE);
+  endtask
+
+  // The first request is taken, its response is held back for a few cycles with the second request offered
+  // beside it, and the second must not be taken before the first response is.
+  localparam int HOLD_CYCLES = 4;
+
+  task automatic held_write(logic [15:0] first, logic [31:0] first_data, logic [15:0] second, logic [31:0] second_data);
+    int waited;
+    int held;
+
+    write_outstanding = 1'b1;
+    s_axil_bready = 1'b0;
+    cfg_tick();
+    s_axil_awaddr = first;
+    s_axil_wdata = first_data;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    waited = 0;
+    while ((s_axil_awvalid || s_axil_wvalid) && waited < AXI_TIMEOUT) begin
+      cfg_tick();
+      waited++;
+      if (aw_hs)
+        s_axil_awvalid = 1'b0;
+      if (w_hs)
+        s_axil_wvalid = 1'b0;
+    end
+
+    s_axil_awaddr = second;
+    s_axil_wdata = second_data;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    held = 0;
+    while (held < HOLD_CYCLES && waited < AXI_TIMEOUT) begin
+      cfg_tick();
+      waited++;
+      if (aw_hs || w_hs)
+        fail($sformatf("write to %h taken while the response to %h was held back", second, first));
+      if (s_axil_bvalid === 1'b1)
+        held++;
+    end
+    if (s_axil_bresp !== OKAY)
+      fail($sformatf("held write to %h answered %0d", first, s_axil_bresp));
+    s_axil_bready = 1'b1;
+    cfg_tick();
+    if (!b_hs)
+      fail($sformatf("held response to the write to %h was not taken", first));
+    if (aw_hs || w_hs)
+      fail($sformatf("write to %h taken with the response to %h", second, first));
+
+    while ((s_axil_awvalid || s_axil_wvalid) && waited < AXI_TIMEOUT) begin
+      cfg_tick();
+      waited++;
+      if (aw_hs)
+        s_axil_awvalid = 1'b0;
+      if (w_hs)
+        s_axil_wvalid = 1'b0;
+    end
+    do begin
+      cfg_tick();
+      waited++;
+    end while (!b_hs && waited < AXI_TIMEOUT);
+    if (!b_hs || bresp_seen !== OKAY)
+      fail($sformatf("write to %h after a held response answered %b %0d", second, b_hs, bresp_seen));
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    write_outstanding = 1'b0;
+  endtask
+
+  task automatic held_read(logic [15:0] first, logic [31:0] first_want, logic [31:0] first_mask,
+                           logic [15:0] second, logic [31:0] second_want);
+    int waited;
+    int held;
+    logic [31:0] offered;
+
+    read_outstanding = 1'b1;
+    s_axil_rready = 1'b0;
+    cfg_tick();
+    s_axil_araddr = first;
+    s_axil_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      cfg_tick();
+      waited++;
+    end while (!ar_hs && waited < AXI_TIMEOUT);
+
+    // The address lines change while the first read is served
+    s_axil_araddr = second;
+    held = 0;
+    while (held < HOLD_CYCLES && waited < AXI_TIMEOUT) begin
+      cfg_tick();
+      waited++;
+      if (ar_hs)
+        fail($sformatf("read of %h taken while the response to %h was held back", second, first));
+      if (s_axil_rvalid === 1'b1) begin
+        if (held == 0)
+          offered = s_axil_rdata;
+        else if (s_axil_rdata !== offered)
+          fail($sformatf("held read data of %h changed from %h to %h", first, offered, s_axil_rdata));
+        held++;
+      end
+    end
+    s_axil_rready = 1'b1;
+    cfg_tick();
+    if (!r_hs)
+      fail($sformatf("held response to the read of %h was not taken", first));
+    else if (rresp_seen !== OKAY || (rdata_seen & first_mask) !== (first_want & first_mask))
+      fail($sformatf("held read of %h answered %0d with %h, expected OKAY with %h", first, rresp_seen, rdata_seen, first_want));
+    if (ar_hs)
+      fail($sformatf("read of %h taken with the response to %h", second, first));
+
+    while (!ar_hs && waited < AXI_TIMEOUT) begin
+      cfg_tick();
+      waited++;
+    end
+    s_axil_arvalid = 1'b0;
+    do begin
+      cfg_tick();
+      waited++;
+    end while (!r_hs && waited < AXI_TIMEOUT);
+    if (!r_hs || rresp_seen !== OKAY || rdata_seen !== second_want)
+      fail($sformatf("read of %h after a held response answered %b %0d with %h, expected %h", second, r_hs, rresp_seen,
+                     rdata_seen, second_want));
+    read_outstanding = 1'b0;
   endtask
 
   // RESETS AT MINIMUM LENGTH
@@ -1920,6 +2353,37 @@ module paarl_se_tb;
         fail($sformatf("region %0d started before its commit", i));
   endtask
 
+  // With scan_mode high the configuration reset bypasses its synchronizer, so a read held through it is taken
+  // on the first cfg_clk edge after release. Both clocks run at the tester rate here.
+  task automatic scan_bypass_read();
+    int waited;
+
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    s_axil_araddr = ADDR_ID;
+    s_axil_arvalid = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      cfg_tick();
+      if (ar_hs || r_hs)
+        fail("AXI4-Lite handshake in scan mode while cfg_rst_n is low");
+    end
+    cfg_reset_release();
+    cfg_tick();
+    if (!ar_hs)
+      fail("in scan mode a read held through the configuration reset was not taken on the first cfg_clk edge after release");
+    s_axil_arvalid = 1'b0;
+    waited = 0;
+    do begin
+      cfg_tick();
+      waited++;
+    end while (!r_hs && waited < 8);
+    if (!r_hs || rresp_seen !== OKAY || rdata_seen !== ID_VALUE)
+      fail($sformatf("ID read in scan mode answered %b %0d with %h", r_hs, rresp_seen, rdata_seen));
+    cfg_reset_assert();
+    clk_cycles(10);
+  endtask
+
   // Scan shift with random chains and capture cycles, then back to function with both resets asserted
   // across the change of scan_mode. The baseline captured before must read back unchanged.
   task automatic run_scan();
@@ -1967,6 +2431,7 @@ module paarl_se_tb;
     cfg_rst_n = 1'b0;
     clk_cycles(10);
     scan_en = 1'b0;
+    scan_bypass_read();
     scan_mode = 1'b0;
     scan_in = '0;
     s_bin_tvalid = 1'b0;
@@ -2012,7 +2477,10 @@ module paarl_se_tb;
       "reset_cfg":    run_reset_cfg();
       "reset_min":    run_reset_min();
       "tracker":      run_plain("tracker", 10, 80);
-      "gauge":        run_plain("gauge", 0, 100);
+      "gauge": begin
+        run_plain("gauge", 0, 100);
+        run_full_scale();
+      end
       "commit":       run_commit();
       "scan":         run_scan();
       default:        fail($sformatf("unknown test %s", test_name));

@@ -8,6 +8,7 @@ module reset_state_tb;
   localparam int  FREE_CYCLES  = 24;       // clk cycles from the unknown start before the resets
   localparam int  CORE_RESET   = 16;       // minimum low time of rst_n, clk cycles
   localparam int  CFG_RESET    = 8;        // minimum low time of cfg_rst_n, cfg_clk cycles
+  localparam int  RESET_CYCLES = CORE_RESET > 2 * CFG_RESET ? CORE_RESET : 2 * CFG_RESET;  // clk cycles in reset
   localparam int  ENTRY_CYCLES = 6;        // clk cycles for both synchronizers to pass the reset
   localparam int  AFTER_CYCLES = 64;       // clk cycles checked after release
   localparam int  MAX_SHOWN    = 8;
@@ -124,7 +125,7 @@ module reset_state_tb;
     repeat (ENTRY_CYCLES) @(posedge clk);
     checking = 1'b1;
 
-    repeat (CORE_RESET - ENTRY_CYCLES) @(posedge clk);
+    repeat (RESET_CYCLES - ENTRY_CYCLES) @(posedge clk);
     #DRIVE;
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;
@@ -136,7 +137,7 @@ module reset_state_tb;
              ENTRY_CYCLES, s_bin_tready);
     foreach (unknown_edges[name])
       $display("FAIL: %s unknown at %0d of %0d edges", name, unknown_edges[name], strobes);
-    if (errors == 0 && strobes == CORE_RESET - ENTRY_CYCLES + AFTER_CYCLES) begin
+    if (errors == 0 && strobes == RESET_CYCLES - ENTRY_CYCLES + AFTER_CYCLES) begin
       $display("RESET STATE PASS");
     end else begin
       $error("RESET STATE FAIL: %0d unknown outputs, %0d edges checked", errors, strobes);

@@ -136,6 +136,9 @@ module scan_shift_tb;
     end
     if (MEMORY_COUNT != MEMORIES)
       fail($sformatf("%0d memories in the netlist, %0d expected", MEMORY_COUNT, MEMORIES));
+    if (UNCHAINED_FLOPS != 0)
+      fail($sformatf("%0d flops with a used output are in no chain, the first %s", UNCHAINED_FLOPS,
+                     FIRST_UNCHAINED));
     total_shifts = 2 * longest + EXTRA;
     for (int chain = 0; chain < CHAINS; chain++) build_pattern(chain);
 
@@ -192,7 +195,8 @@ module scan_shift_tb;
       fail($sformatf("%0d memory clock edges seen, %0d expected", memory_edges, MEMORIES * total_shifts));
 
     if (errors == 0) begin
-      $display("%0d shifts, %0d memory clock edges, no memory selected", total_shifts, memory_edges);
+      $display("%0d shifts, %0d memory clock edges, no memory selected, %0d unused flops outside the chains",
+               total_shifts, memory_edges, IDLE_FLOPS);
       $display("SCAN SHIFT PASS");
     end else begin
       $error("SCAN SHIFT FAIL: %0d errors", errors);

@@ -12,7 +12,13 @@ if {[info exists ::env(CHECK_EQUIV_NETLIST)]} {
     exit
 }
 
-write_verilog $::env(CHECK_NETLIST)
+# SIMULATION NETLIST
+if {[info exists ::env(CHECK_NETLIST)]} {
+    write_verilog $::env(CHECK_NETLIST)
+}
+if {![info exists ::env(CHECK_INCLUDE)]} {
+    exit
+}
 
 # CHAIN WALK
 # Each chain is traced back from its scan_out pin through buffers and inverters to scan_in, so the testbench can
@@ -51,6 +57,7 @@ proc reference {inst} {
 set lengths {}
 set parities {}
 set flop_checks {}
+set chained [dict create]
 
 for {set chain 0} {$chain < 6} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -94,12 +101,33 @@ for {set chain 0} {$chain < 6} {incr chain} {
     set position 0
     foreach flop [lreverse $flops] {
         lassign $flop inst downstream
+        dict set chained [$inst getName] $chain
         set parity [expr {($inversions - $downstream) % 2}]
         lappend flop_checks "    check_flop($chain, $position, [reference $inst].Q, $parity);"
         incr position
     }
     lappend lengths [llength $flops]
     lappend parities [expr {$inversions % 2}]
+}
+
+# FLOPS OUTSIDE THE CHAINS
+# Only a flop whose outputs drive nothing, such as an unused spare, may stay out of every chain.
+set idle 0
+set unchained {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $chained [$inst getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set used 1
+        }
+    }
+    if {$used} {
+        lappend unchained [string map {\\ {}} [$inst getName]]
+    } else {
+        incr idle
+    }
 }
 
 # TESTBENCH INCLUDE
@@ -117,6 +145,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts $include "localparam int MEMORY_COUNT = $memories;"
+puts $include "localparam int IDLE_FLOPS = $idle;"
+puts $include "localparam int UNCHAINED_FLOPS = [llength $unchained];"
+puts $include "localparam string FIRST_UNCHAINED = \"[lindex $unchained 0]\";"
 
 puts $include "task automatic check_order();"
 puts $include [join $flop_checks "\n"]
