@@ -75,7 +75,8 @@ def read_def(path):
     wired_layers = set()
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if nets:
-        wired_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", nets.group(1)))
+        # Segments and patches only, because a lone via point on li1 is the router's access to a cell pin.
+        wired_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+) \( [^)]*\) (?:\(|RECT)", nets.group(1)))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "wired_layers": wired_layers}
 
 
@@ -187,7 +188,9 @@ def main():
     bad_rows = sum(1 for x0, y, x1 in placed["rows"] for k in keepouts
                    if x0 < k[2] - 1e-3 and x1 > k[0] + 1e-3 and y < k[3] - 1e-3 and y + row_height > k[1] + 1e-3)
     report.item(bad_rows == 0, "no row within 10 um of a macro", f"{bad_rows} row pieces")
-    cells = [c for c in placed["components"] if c["master"] in masters and masters[c["master"]]["class"].startswith("CORE")]
+    # Fill cells stand only in the final layout and take no share of the density.
+    cells = [c for c in placed["components"] if c["master"] in masters and masters[c["master"]]["class"].startswith("CORE")
+             and "SPACER" not in masters[c["master"]]["class"]]
     intruders = 0
     for c in cells:
         m = masters[c["master"]]
@@ -199,7 +202,7 @@ def main():
     def logic_area(design):
         return sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in design["components"]
                    if c["master"] in masters and masters[c["master"]]["class"].startswith("CORE")
-                   and "WELLTAP" not in masters[c["master"]]["class"])
+                   and "WELLTAP" not in masters[c["master"]]["class"] and "SPACER" not in masters[c["master"]]["class"])
 
     free = sum((x1 - x0) * row_height for x0, _, x1 in placed["rows"])
     planned = logic_area(floorplan) / free

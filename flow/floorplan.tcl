@@ -193,7 +193,8 @@ tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $halo -halo_width_y
 
 # PINS
 # Each group is a row of pins in bit order along one edge, centred on a point of that edge. A pin lies inside the
-# die against its edge; horizontal edges take met2 pins and upright edges met3 pins.
+# die against its edge; horizontal edges take met2 pins and upright edges met3 pins. The router takes the notch
+# for a wide obstruction, so pins on the notch's edges stand back from it by the layer's spacing to wide metal.
 proc pin_row {ports edge centre step} {
     global die_width hub notch_y
     set count [llength $ports]
@@ -203,9 +204,9 @@ proc pin_row {ports edge centre step} {
         set along [expr {$first + $index * $step}]
         switch $edge {
             west        { set layer met3; set location [list 0.4 $along] }
-            notch_west  { set layer met3; set location [list [expr {$die_width - $hub - 0.4}] $along] }
+            notch_west  { set layer met3; set location [list [expr {$die_width - $hub - 0.4 - 0.4}] $along] }
             south       { set layer met2; set location [list $along 0.245] }
-            notch_south { set layer met2; set location [list $along [expr {$notch_y - 0.245}]] }
+            notch_south { set layer met2; set location [list $along [expr {$notch_y - 0.245 - 0.28}]] }
         }
         set size [expr {$layer eq "met3" ? {0.8 0.3} : {0.14 0.49}}]
         place_pin -pin_name $port -layer $layer -location $location -pin_size $size

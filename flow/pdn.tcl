@@ -24,7 +24,9 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # SRAM GRID
 # The SRAM's supply ring has upright met4 sides at its east and west edges, which the met5 straps above cross.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -grid_over_boundary
+# The core's met4 stripes stop 5 um short of a macro, because a stripe that ended 0.6 um below a data pin on met4
+# left the router no legal way in.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -grid_over_boundary -halo 5
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

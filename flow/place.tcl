@@ -8,13 +8,139 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_tie_fanout $tie_cell/LO
 repair_tie_fanout $tie_cell/HI
 
+# The unused read port of each SRAM has its pins on the macro's outer face, and one tie cell for each pin sent a
+# dozen wires up the 20 um west margin beside lane 2's lowest macro, one more than it holds. Each macro keeps one
+# tie cell for each value, which joins all of its pins of that value.
+set sram_insts [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]
+foreach inst $sram_insts {
+    set kept {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term isOutputSignal]} continue
+        set driver ""
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq $tie_cell && [$load isOutputSignal]} {
+                set driver $load
+            }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2} continue
+        set value [[$driver getMTerm] getName]
+        if {![dict exists $kept $value]} {
+            dict set kept $value $net
+            continue
+        }
+        set tie [$driver getInst]
+        $term disconnect
+        $term connect [dict get $kept $value]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+
+# STATUS REGISTER
+# The status register is held at the hub's spine end, where the spine's spare islands lead, because the metal-only
+# revision brings the lanes' clip flags to it along the spine. The placer would pull it down to the register file.
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    set x [ord::dbu_to_microns [lindex $point 0]]
+    set y [ord::dbu_to_microns [lindex $point 1]]
+    if {$x > 0 && $x < $die_width && $y > 0 && $y < $die_height} {
+        set notch_x $x
+        set notch_y $y
+    }
+}
+set status_region [odb::dbRegion_create $block status]
+$status_region setRegionType INCLUSIVE
+odb::dbBox_create $status_region [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu [expr {$notch_y - 150}]] \
+    [ord::microns_to_dbu $die_width] [ord::microns_to_dbu [expr {$notch_y - 5}]]
+foreach inst [$block getInsts] {
+    if {[string match u_hub.u_status.* [$inst getName]]} {
+        $status_region addInst $inst
+    }
+}
+
+# SRAM DATA GAPS
+# The data gap between an R180 macro and the MY macro above it opens only at its ends, and every net of a cell
+# placed in it leaves through them. Filled like the channels, a gap had about 320 nets across its mouth against
+# some 220 tracks, and a fence for the baseline bank alone still had 300, because buffers and slot 2's data
+# join it from outside. The gaps are therefore kept for the data buses of their two macros (about 100 nets), by
+# soft blockages that global placement heeds, and the capture flops stand at the mouth.
+set sram_columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+        set box [$inst getBBox]
+        dict lappend sram_columns $lane [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$inst getOrient]]
+    }
+}
+dict for {lane macros} $sram_columns {
+    set macros [lsort -integer -index 0 $macros]
+    foreach lower [lrange $macros 0 end-1] upper [lrange $macros 1 end] {
+        lassign $lower - bottom left right orient
+        lassign $upper top - - - upper_orient
+        if {$orient eq "R180" && $upper_orient eq "MY"} {
+            [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
+        }
+    }
+}
+
+# SPINE AND EDGE STRIPS
+# Beside the macro columns the spine carries the buses between the channels and holds the ingress and egress
+# registers and the output FIFO. There, and in the edge strips, which are dead ends like the gaps, global
+# placement holds cells to 40%, so that the crossing nets keep their tracks.
+set spine_bottom 0
+set spine_top 1e12
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set density_limits {}
+dict for {lane macros} $sram_columns {
+    set macros [lsort -integer -index 0 $macros]
+    lassign [lindex $macros 0] bottom - left right
+    lassign [lindex $macros end] - top
+    if {$lane >= 2} {
+        set spine_bottom [expr {max($spine_bottom, $top)}]
+        lappend density_limits [list $left 0 $right $bottom]
+    } else {
+        set spine_top [expr {min($spine_top, $bottom)}]
+        lappend density_limits [list $left $top $right [ord::microns_to_dbu $die_height]]
+    }
+}
+foreach lane {0 1} {
+    lassign [lindex [dict get $sram_columns $lane] 0] - - left right
+    lappend density_limits [list [expr {$lane == 0 ? 0 : $left}] $spine_bottom $right $spine_top]
+}
+# The spine beside lanes 1 and 3 takes the buses of lanes 0 and 2 where it leaves the west channel, and each
+# edge strip opens into its channel. Soft blockages keep the first 100 um of that spine section and the last
+# 30 um of each strip free of cells.
+lassign [lindex [dict get $sram_columns 1] 0] - - east_columns
+[odb::dbBlockage_create $block $east_columns $spine_bottom [expr {$east_columns + [ord::microns_to_dbu 100]}] \
+    $spine_top] setSoft
+foreach box [lrange $density_limits 0 3] {
+    lassign $box - bottom right top
+    [odb::dbBlockage_create $block [expr {$right - [ord::microns_to_dbu 30]}] $bottom $right $top] setSoft
+}
+
+set spine_limits {}
+foreach box $density_limits {
+    set limit [odb::dbBlockage_create $block {*}$box]
+    $limit setMaxDensity 40
+    lappend spine_limits $limit
+}
+
 # GLOBAL PLACEMENT
 # The target density sits between the block's 55% and the 65% bar for a tile, so the placer spreads the lanes over
 # their channels, gaps and strips and leaves room for the tree and repair.
 global_placement -timing_driven -virtual_cts -density 0.62
 
-# SCAN CHAINS
+# The density limits only steer global placement. They go now, because the legalizer takes them for hard
+# blockages over the taps.
+foreach limit $spine_limits {
+    odb::dbBlockage_destroy $limit
+}
+
+# SCAN CHAINS AND SPARE CELLS
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/spares.tcl
 estimate_parasitics -placement
 
 # REPAIR
@@ -39,9 +165,9 @@ report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_co
 # the unwrap tracker's loop, the SRAM read into its capture flops beside the macro, and the worst SRAM read
 set data_pins [lmap pin [all_registers -data_pins] { get_full_name $pin }]
 set tracker_inputs [get_pins [lsearch -all -inline -glob $data_pins *u_tracker*]]
-set capture_inputs [get_pins [lsearch -all -inline -glob $data_pins *u_baseline.capture*]]
 set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master" *] \
     -filter "direction == output"]
+set capture_inputs [get_fanout -from $sram_outputs -endpoints_only -levels 4]
 set paths $reports/3_place_paths.txt
 report_checks -corner slow -path_delay max -to $tracker_inputs -format full -digits 3 > $paths
 report_checks -corner slow -path_delay max -through $sram_outputs -to $capture_inputs -format full -digits 3 >> $paths
@@ -65,18 +191,6 @@ foreach inst [$block getInsts] {
         set spine_bottom [expr {max($spine_bottom, [ord::dbu_to_microns [$box yMax]])}]
     } else {
         set spine_top [expr {min($spine_top, [ord::dbu_to_microns [$box yMin]])}]
-    }
-}
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
-set notch_x [ord::dbu_to_microns [$die xMin]]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-    set x [ord::dbu_to_microns [lindex $point 0]]
-    set y [ord::dbu_to_microns [lindex $point 1]]
-    if {$x > 0 && $x < $die_width && $y > 0 && $y < $die_height} {
-        set notch_x $x
-        set notch_y $y
     }
 }
 set tiles [list \

@@ -1,0 +1,275 @@
+set input $::env(CHECK_DB)
+source $::env(FLOW_DIR)/setup.tcl
+
+set failures 0
+proc check {ok message} {
+    global failures
+    if {$ok} {
+        puts "pass  $message"
+    } else {
+        puts "FAIL  $message"
+        incr failures
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_point {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        return [centre [$term getInst]]
+    }
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc mean_point {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc distance {a b} {
+    expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+
+proc area {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+proc is_flop {inst} {
+    string match *__sdf* [[$inst getMaster] getName]
+}
+
+# ISLANDS
+# Spare cells are named spare_ISLAND_CELL_INDEX, with tracker, spine, status and lane islands.
+set islands {}
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]} continue
+    set cell_area [expr {$cell_area + [area $master]}]
+    if {[regexp {^spare_((?:tracker|spine)\d+|status|lane\d+_\d+)_} [$inst getName] -> island]} {
+        dict lappend islands $island $inst
+        set spare_area [expr {$spare_area + [area $master]}]
+    }
+}
+check [expr {$cell_area > 0 && $spare_area / $cell_area >= 0.02}] [format "spare area %.0f um2 in %d islands, %.2f%% of %.0f um2 of cells (at least 2%%)" \
+    $spare_area [dict size $islands] [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}] $cell_area]
+
+# CONTENTS AND TIES
+# Every island holds each kind, every input is on the island's tie cells, every output is open, and no spare
+# flop is dont_touch.
+set kinds {sdfxtp sdfrtp nand2_2 nand2_4 nor2_2 nor2_4 and2b_2 and2b_4 inv_2 inv_4 buf_2 buf_4 mux2 conb}
+set bad_contents {}
+set loose_inputs 0
+set driven_outputs 0
+set held_flops 0
+dict for {island cells} $islands {
+    set names [lmap cell $cells { [$cell getMaster] getName }]
+    foreach kind $kinds {
+        if {[lsearch -glob $names *__${kind}*] < 0} {
+            lappend bad_contents "$island:$kind"
+        }
+    }
+    foreach cell $cells {
+        if {[is_flop $cell] && [$cell isDoNotTouch]} {
+            incr held_flops
+        }
+        foreach term [$cell getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            set net [$term getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [string match *conb* [[[$other getInst] getMaster] getName]] &&
+                            [string match spare_* [[$other getInst] getName]]} {
+                            set tied 1
+                        }
+                    }
+                }
+                if {!$tied} {
+                    incr loose_inputs
+                }
+            } elseif {$net ne "NULL" && ![string match *conb* [[$cell getMaster] getName]] && [llength [$net getITerms]] > 1} {
+                incr driven_outputs
+            }
+        }
+    }
+}
+check [expr {[llength $bad_contents] == 0}] "every island holds [join $kinds {, }] (missing: [expr {[llength $bad_contents] ? $bad_contents : {none}}])"
+check [expr {$loose_inputs == 0}] "spare inputs not on a spare tie cell: $loose_inputs"
+check [expr {$driven_outputs == 0}] "spare outputs that drive a load: $driven_outputs"
+check [expr {$held_flops == 0}] "spare flops under dont_touch: $held_flops"
+
+# CLOCK LEAVES
+# A leaf is a clock net with register or macro clock pins on it. The tree is walked from both clock ports
+# through buffers, inverters and clock gates.
+proc clock_output {inst} {
+    if {![regexp {clkbuf|clkinv|__buf_|__inv_|dlclkp|clkdlybuf} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    foreach pin {X Y GCLK} {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return ""
+}
+
+proc leaves_below {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        set leaf 0
+        foreach term [$current getITerms] {
+            if {[$term isOutputSignal]} continue
+            set output [clock_output [$term getInst]]
+            if {$output ne ""} {
+                lappend nets $output
+            } else {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+set leaf_pins {}
+foreach port {clk cfg_clk} {
+    foreach net [leaves_below [[$block findBTerm $port] getNet]] {
+        dict set leaf_pins [$net getName] [lmap term [$net getITerms] { pin_point $term }]
+    }
+}
+
+# TRACKER ISLANDS
+# The reseed select is the set of cells driving the D pins of the tracker's slope register. The tracker's gate
+# is the clock gate found by walking up from those flops' clock pins, and its leaves are all nets below it.
+set slope_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^gen_lane\\?\[(\d+)\\?\]\.u_lane\.u_dsp\.u_tracker\.u_slope\.taps} [$inst getName] -> lane]} {
+        dict lappend slope_flops $lane $inst
+    }
+}
+check [expr {[dict size $slope_flops] == 4}] "trackers found: [dict size $slope_flops]"
+
+dict for {lane flops} $slope_flops {
+    set select {}
+    foreach flop $flops {
+        foreach term [[[$flop findITerm D] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                lappend select [centre [$term getInst]]
+            }
+        }
+    }
+    set select_point [mean_point $select]
+
+    set net [[[lindex $flops 0] findITerm CLK] getNet]
+    set gate ""
+    while {$gate eq ""} {
+        set driver [lindex [lmap term [$net getITerms] { if {![$term isOutputSignal]} continue; set term }] 0]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            set gate $inst
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    check [expr {$gate ne ""}] "tracker $lane gate: [expr {$gate ne {} ? [$gate getName] : {none}}]"
+    if {$gate eq ""} continue
+    set own [lmap leaf [leaves_below [[$gate findITerm GCLK] getNet]] { $leaf getName }]
+
+    set island tracker$lane
+    if {![dict exists $islands $island]} {
+        check 0 "tracker $lane has no island"
+        continue
+    }
+    set cells [dict get $islands $island]
+    set island_point [mean_point [lmap cell $cells { centre $cell }]]
+    check [expr {[distance $island_point $select_point] <= 30}] [format \
+        "tracker %d island centre %.1f um from the reseed select at (%.1f, %.1f) (at most 30)" $lane \
+        [distance $island_point $select_point] {*}$select_point]
+
+    set spare_flops [lsearch -all -inline -glob [lmap cell $cells { expr {[is_flop $cell] ? $cell : ""} }] ?*]
+    check [expr {[llength $spare_flops] >= 2}] "tracker $lane island spare flops: [llength $spare_flops] (at least 2)"
+    foreach flop $spare_flops {
+        set point [pin_point [$flop findITerm CLK]]
+        set far [distance $point $select_point]
+        set nearest ""
+        set nearest_gap 1e9
+        set own_gap 1e9
+        dict for {leaf points} $leaf_pins {
+            foreach other $points {
+                set gap [distance $point $other]
+                if {$gap < $nearest_gap} {
+                    set nearest_gap $gap
+                    set nearest $leaf
+                }
+                if {$leaf in $own && $gap < $own_gap} {
+                    set own_gap $gap
+                }
+            }
+        }
+        check [expr {$far <= 30 && $nearest in $own}] [format \
+            "%s %.1f um from the select, nearest leaf %s at %.1f um, tracker leaf at %.1f um" \
+            [$flop getName] $far $nearest $nearest_gap $own_gap]
+    }
+}
+
+# STATUS ISLAND
+set status_points {}
+foreach inst [$block getInsts] {
+    if {[string match u_hub.u_status.* [$inst getName]] && [is_flop $inst]} {
+        lappend status_points [centre $inst]
+    }
+}
+check [expr {[llength $status_points] > 0 && [dict exists $islands status]}] "status register flops: [llength $status_points]"
+if {[llength $status_points] > 0 && [dict exists $islands status]} {
+    set status_point [mean_point $status_points]
+    set status_island [mean_point [lmap cell [dict get $islands status] { centre $cell }]]
+    check [expr {[distance $status_island $status_point] <= 100}] [format \
+        "status island %.1f um from the status register at (%.1f, %.1f) (at most 100)" \
+        [distance $status_island $status_point] {*}$status_point]
+
+    # SPINE SPACING
+    # Islands from the spine's west end to the status island stand at most 400 um apart, counted as wire runs.
+    set chain {}
+    foreach island [lsort -dictionary [dict keys $islands]] {
+        if {[string match spine* $island]} {
+            lappend chain [mean_point [lmap cell [dict get $islands $island] { centre $cell }]]
+        }
+    }
+    lappend chain $status_island
+    set west [ord::dbu_to_microns [[$block getDieArea] xMin]]
+    set first_gap [expr {[lindex $chain 0 0] - $west}]
+    set longest $first_gap
+    foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
+        set gap [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        set longest [expr {max($longest, $gap)}]
+    }
+    check [expr {[llength $chain] > 1 && $longest <= 400}] [format \
+        "spine islands %d, longest step %.0f um from the west edge to the status island (at most 400)" \
+        [expr {[llength $chain] - 1}] $longest]
+}
+
+if {$failures > 0} {
+    puts "CHECK SPARES FAIL: $failures"
+    exit 1
+}
+puts "CHECK SPARES PASS"
