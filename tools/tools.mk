@@ -35,3 +35,7 @@ GATE_SIM_RUN  = $(SIM_EXE) sim --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL -D
 # $(1) work folder, $(2) netlist without the scan_out ports, $(3) label of the result line
 EQUIV_THREADS := 8
 EQUIV_RUN      = NUM_THREADS=$(EQUIV_THREADS) sh tools/equiv.sh $(1) $(2) '$(3)'
+
+# ROUTING GATE
+# Reads the router's summary of its last global route from the stage log. $(1) is the log.
+ROUTE_GATE = sh tools/route_gate.sh $(1)
