@@ -125,10 +125,13 @@ cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def,$(PNR_CMD) flow/cts.tcl)
 
 # ROUTING
-ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl flow/route.tcl flow/congestion.py
+# Global routing and its repair, the gate on the router's capacity, then detailed routing in a second session.
+ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl flow/route.tcl flow/detail_route.tcl \
+               flow/congestion.py tools/route_gate.sh
 
 route: cts
-	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb $(RESULTS)/5_route.def,$(PNR_CMD) flow/route.tcl)
+	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb $(RESULTS)/5_route.def,\
+	    $(PNR_CMD) flow/route.tcl && $(call ROUTE_GATE,$(LOGS)/route.log) && $(PNR_CMD) flow/detail_route.tcl)
 
 # FINAL VIEWS AND GDS
 # The stream takes every cell and macro from the kit's GDS, placed and wired as the routed DEF gives them.
@@ -263,6 +266,7 @@ b0-bench: b0-tree
 b0-eco: b0-tree
 	@mkdir -p $(B0)/reports
 	@test -f $(B0_START) || { echo "b0-eco: no routed database $(B0_START)"; exit 1; }
+	@rm -f $(B0)/6_b0.odb $(B0)/6_b0.def $(B0)/6_b0.v $(B0)/6_b0_equiv.v $(B0)/reports/eco_b0.txt
 	B0_START=$(abspath $(B0_START)) B0_RESULTS=$(abspath $(B0)) B0_REPORTS=$(abspath $(B0)/reports) \
 	    SDC_FILE=$(abspath $(B0_SRC))/constraints/func.sdc NUM_THREADS=$(B0_THREADS) \
 	    $(PNR_CMD) flow/eco_b0.tcl > $(B0)/eco.log 2>&1 || { tail -40 $(B0)/eco.log; exit 1; }

@@ -22,7 +22,7 @@ def read_lef(paths):
         text = open(path).read()
         for match in re.finditer(r"^\s*MACRO (\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
             name, body = match.groups()
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS ([\w ]+?)\s*;", body)
             pins = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):

@@ -110,8 +110,10 @@ proc network_pins {port} {
             lappend found $pin
             if {[get_property $pin direction] ne "input"} continue
             foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-                if {[sta::is_clock $output]} {
-                    lappend nets [get_nets -of_objects $output]
+                # Antenna loads on a clock net have an open output.
+                set output_net [get_nets -of_objects $output]
+                if {[sta::is_clock $output] && $output_net ne "NULL" && [llength $output_net] > 0} {
+                    lappend nets $output_net
                 }
             }
         }

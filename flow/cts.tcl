@@ -95,7 +95,9 @@ proc mean_arrival {terms corner} {
 }
 
 # Pads go in front of a load pin, one clkbuf_16 at a time, until the mean slow-corner arrival at the given sinks
-# is within half a pad of the target. The last pad then takes whichever tree cell lands nearest the target.
+# is within half a pad of the target. The last pad then takes whichever tree cell lands nearest the target. Each
+# pad goes between the last one and the load, so the first pad, at the first location, is the one that the
+# source drives: a chain grown the other way had cfg_clk's port drive 1.2 mm of wire to its farthest pad.
 proc pad_until {name load sinks target locations} {
     global trunk_cell tree_cells
     set count 0
@@ -105,7 +107,6 @@ proc pad_until {name load sinks target locations} {
     while {$target - $arrival > $step / 2 && $count < [llength $locations]} {
         set pad [insert_buffer -buffer_cell $trunk_cell -load_pins [list $load] -location [lindex $locations $count] \
             -buffer_name ${name}_pad -net_name ${name}_pad_net]
-        set load [get_pins [get_full_name $pad]/A]
         incr count
         estimate_parasitics -placement
         set before $arrival
@@ -233,9 +234,10 @@ estimate_parasitics -placement
 
 # SRAM OFFSET
 # The macro clock pins run ahead of the mean register arrival, which lengthens the half-cycle read. The third macro
-# of a column is reached about 0.2 ns after the other two, so the pads set the latest macro of each lane 0.4 ns
-# ahead, and the others come out near 0.6 ns.
-set sram_lead 0.4
+# of a column is reached about 0.2 ns after the other two, so the pads set the latest macro of each lane 0.5 ns
+# ahead on the placement estimate. The routed lead came out 0.12 ns short of the estimate, so the latest macros
+# land near 0.38 ns and the others below 0.7 ns.
+set sram_lead 0.5
 set register_sinks {}
 foreach term [tree_sinks [[$block findBTerm clk] getNet]] {
     if {[[$term getInst] getMaster] ne [$db findMaster $sram_master]} {

@@ -97,19 +97,23 @@ proc source_net {net} {
     return $net
 }
 
-# Gate pins fed by a net, past buffers and inverter pairs. A pin reached through an odd number of inverters is an
-# error, because the queries below expect each signal in its own polarity.
-proc gate_sinks {net {parity 0}} {
+# Gate pins fed by a net, past buffers and inverters. A pin reached through an odd number of inverters is an
+# error, because the queries below expect each signal in its own polarity, unless the caller takes inverted pins;
+# their parity is then kept in sink_parity.
+set sink_parity {}
+proc gate_sinks {net {parity 0} {inverted_allowed 0}} {
+    global sink_parity
     set gates {}
     foreach term [sinks $net] {
         set inst [$term getInst]
         if {[is_buffer $inst]} {
-            lappend gates {*}[gate_sinks [output_net $inst] $parity]
+            lappend gates {*}[gate_sinks [output_net $inst] $parity $inverted_allowed]
         } elseif {[is_inverter $inst]} {
-            lappend gates {*}[gate_sinks [output_net $inst] [expr {1 - $parity}]]
-        } elseif {$parity} {
+            lappend gates {*}[gate_sinks [output_net $inst] [expr {1 - $parity}] $inverted_allowed]
+        } elseif {$parity && !$inverted_allowed} {
             error "[$net getName] reaches [$inst getName] inverted"
         } else {
+            dict set sink_parity $term $parity
             lappend gates $term
         }
     }
@@ -162,7 +166,7 @@ proc evaluate {inst values} {
 
 # 1 when a gate's output is 1 whenever the given input is 1, 0 when it is then 0, and an error otherwise: the
 # reseed gate must OR the low flag into its output, in one polarity or the other.
-proc or_polarity {inst pin} {
+proc or_polarity {inst pin {active 1}} {
     set others {}
     foreach term [$inst getITerms] {
         if {[$term isInputSignal] && [[$term getMTerm] getName] ne $pin} {
@@ -171,7 +175,7 @@ proc or_polarity {inst pin} {
     }
     set seen {}
     for {set code 0} {$code < (1 << [llength $others])} {incr code} {
-        set values [dict create $pin 1]
+        set values [dict create $pin $active]
         foreach other $others bit [lrange [split [format %08b $code] {}] end-[expr {[llength $others] - 1}] end] {
             dict set values $other $bit
         }
@@ -256,7 +260,25 @@ proc take_spare {island cell} {
         puts $report "  uses [$inst getName] at [format {%.1f %.1f} {*}[centre $inst]]"
         return $inst
     }
-    error "island $island has no free $cell"
+    # An island whose cells of this kind are all taken passes the request to the nearest island that has one.
+    global islands
+    set here [dict get $islands $island]
+    set others [lsort -real -index 1 [lmap {other location} $islands {
+        if {$other eq $island} continue
+        list $other [distance $here $location]
+    }]]
+    foreach entry $others {
+        set other [lindex $entry 0]
+        foreach index {0 1 2 3 4 5} {
+            set name ${other}_${cell}_$index
+            if {[dict exists $instances $name] && $name ni $taken &&
+                [output_net [dict get $instances $name]] eq "NULL"} {
+                puts $report "  $island has no free $cell, $other is the nearest that has"
+                return [take_spare $other $cell]
+            }
+        }
+    }
+    error "no island has a free $cell"
 }
 
 proc connect {inst pin net} {
@@ -415,7 +437,8 @@ foreach lane $lanes {
     puts $report "lane $lane"
     set discontinuity [find_register "$prefix.u_tracker.discontinuity*"]
     set low [source_net [pin_net [find_register "$prefix.u_align.low\$*"] Q]]
-    set low_terms [lmap term [gate_sinks $low] {
+    # Repair may have remapped the reseed gate, so the low flag can reach it through an inverter.
+    set low_terms [lmap term [gate_sinks $low 0 1] {
         if {[[$term getInst] findITerm SCD] ne "NULL"} continue
         set term
     }]
@@ -424,7 +447,8 @@ foreach lane $lanes {
     }
     set reseed_gate [[lindex $low_terms 0] getInst]
     set reseed [output_net $reseed_gate]
-    set polarity [or_polarity $reseed_gate [[[lindex $low_terms 0] getMTerm] getName]]
+    set low_active [expr {[dict get $sink_parity [lindex $low_terms 0]] ? 0 : 1}]
+    set polarity [or_polarity $reseed_gate [[[lindex $low_terms 0] getMTerm] getName] $low_active]
     set hold_in [pin_net $discontinuity D]
     if {![fans_into $reseed $hold_in 6]} {
         error "lane $lane: [$reseed_gate getName] does not reach the discontinuity register"
@@ -597,7 +621,10 @@ if {$routed} {
     global_route -end_incremental
     detailed_route -output_drc $eco_reports/eco_b0_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -verbose 1
-    set violations [detailed_route -check_only -output_drc $eco_reports/eco_b0_drc_check.rpt]
+    detailed_route -check_only -output_drc $eco_reports/eco_b0_drc_check.rpt
+    set channel [open $eco_reports/eco_b0_drc_check.rpt]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
     puts $report "router violations $violations"
 }
 

@@ -37,6 +37,11 @@ foreach inst $sram_insts {
     }
 }
 
+# PORT BUFFERS
+# Each port meets a buffer of its own, which global placement puts beside the pin, so that the port's load and the
+# antenna on its wire stay inside the block. The first routed layout had 34 ports wired straight to logic.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # STATUS REGISTER
 # The status register is held at the hub's spine end, where the spine's spare islands lead, because the metal-only
 # revision brings the lanes' clip flags to it along the spine. The placer would pull it down to the register file.
@@ -67,6 +72,7 @@ foreach inst [$block getInsts] {
 # join it from outside. The gaps are therefore kept for the data buses of their two macros (about 100 nets), by
 # soft blockages that global placement heeds, and the capture flops stand at the mouth.
 set sram_columns {}
+set gap_mouths {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
         regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
@@ -81,6 +87,7 @@ dict for {lane macros} $sram_columns {
         lassign $upper top - - - upper_orient
         if {$orient eq "R180" && $upper_orient eq "MY"} {
             [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
+            lappend gap_mouths [list $right $bottom [expr {$right + [ord::microns_to_dbu 60]}] $top]
         }
     }
 }
@@ -111,19 +118,28 @@ foreach lane {0 1} {
 }
 # The spine beside lanes 1 and 3 takes the buses of lanes 0 and 2 where it leaves the west channel, and each
 # edge strip opens into its channel. Soft blockages keep the first 100 um of that spine section and the last
-# 30 um of each strip free of cells.
+# 60 um of each strip free of cells. With 30 um, the mouth of lane 2's strip was left three tracks short.
 lassign [lindex [dict get $sram_columns 1] 0] - - east_columns
 [odb::dbBlockage_create $block $east_columns $spine_bottom [expr {$east_columns + [ord::microns_to_dbu 100]}] \
     $spine_top] setSoft
 foreach box [lrange $density_limits 0 3] {
     lassign $box - bottom right top
-    [odb::dbBlockage_create $block [expr {$right - [ord::microns_to_dbu 30]}] $bottom $right $top] setSoft
+    [odb::dbBlockage_create $block [expr {$right - [ord::microns_to_dbu 60]}] $bottom $right $top] setSoft
 }
 
 set spine_limits {}
 foreach box $density_limits {
     set limit [odb::dbBlockage_create $block {*}$box]
     $limit setMaxDensity 40
+    lappend spine_limits $limit
+}
+
+# The data buses leave each gap through its east mouth and spread into the channel. Cells packed against the
+# mouth took the tracks that they spread on, and lane 3's mouth was left up to two tracks short on some 30 gcell
+# edges, so the first 60 um of channel beyond each mouth is held to 30%.
+foreach box $gap_mouths {
+    set limit [odb::dbBlockage_create $block {*}$box]
+    $limit setMaxDensity 30
     lappend spine_limits $limit
 }
 

@@ -54,9 +54,8 @@ puts "global routing before repair: $overflow tracks of overflow, $short edges a
 
 # REPAIR ON GLOBAL ROUTES
 # Routed wires are longer than the placement's estimate, so the design is repaired again on them, and the
-# routes of what changed are updated. Detailed routing starts only if no edge is left above capacity. The setup
-# margin covers the difference between these estimates and sign-off's extraction, which read 0.13 ns worse on the
-# first routed layout.
+# routes of what changed are updated. The setup margin covers the difference between these estimates and
+# sign-off's extraction, which read 0.13 ns worse on the first routed layout.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.15
@@ -68,17 +67,6 @@ global_route -end_incremental
 # so the design is routed globally once more from scratch.
 global_route -congestion_report_file $reports/5_1_congestion_repaired.rpt -congestion_iterations 100 \
     -allow_congestion -verbose
-lassign [judge_congestion $reports/5_1_congestion_repaired.rpt 5_1_repaired] overflow short
-estimate_parasitics -global_routing
-report_timing_to $reports/5_1_grt_timing.txt
-write_guides $results/5_1_grt.guide
-write_db $results/5_1_grt.odb
-# An edge filled to its cut capacity counts one track of overflow but still has its tracks; an edge with more
-# demand than capacity stops the flow here.
-puts "global routing after repair: $overflow tracks of overflow, $short edges above capacity"
-if {$short > 0} {
-    error "global routing after repair leaves $short edges above capacity, see $reports/5_1_repaired_overflow.txt"
-}
 
 # ANTENNAS
 # The SRAM inputs carry a gate area in the flow's copy of their LEF, so nets into them are repaired too.
@@ -90,32 +78,14 @@ check_antennas -report_file $reports/5_1_antennas.txt
 global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
 
-# DETAILED ROUTE
-set route_options {-bottom_routing_layer met1 -top_routing_layer met4 -verbose 1}
-detailed_route -output_drc $reports/5_2_route_drc.rpt {*}$route_options
-
-# The detailed wires differ from the guides, so antennas are judged again on them. Each round of diodes is
-# joined by another pass of the router, which reroutes only what changed.
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas]
-    puts "antenna round $round: $antennas nets"
-    if {$antennas == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $reports/5_2_route_drc.rpt {*}$route_options
-}
-check_antennas -report_file $reports/5_2_antennas.txt
-detailed_route -check_only -output_drc $reports/5_2_route_drc_check.rpt
-
-# FILL AND SUPPLIES
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement
-
-set summary [open $reports/5_2_route.txt w]
-puts $summary "antenna violations [check_antennas]"
-close $summary
-
-write_db $results/5_route.odb
-write_def $results/5_route.def
+# JUDGEMENT
+# Detailed routing runs in a session of its own, and the flow starts it only if the router finds no gcell edge
+# short of tracks. An edge over its cut capacity that still has free tracks is listed here but does not stop it.
+lassign [judge_congestion $reports/5_1_congestion_final.rpt 5_1_final] overflow short
+estimate_parasitics -global_routing
+report_timing_to $reports/5_1_grt_timing.txt
+write_guides $results/5_1_grt.guide
+write_db $results/5_1_grt.odb
+puts "global routing after repair: $overflow tracks of overflow, $short edges above their cut capacity"

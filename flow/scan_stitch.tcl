@@ -84,7 +84,17 @@ dict for {chain flops} $chains {
         set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
     }
 
-    set previous [port_net "scan_in\[$chain\]"]
+    # The RTL reads no scan_in, so the port buffers left them out. Each chain starts at a buffer of its own at the
+    # pin, which keeps the port's load and antenna inside the block. Timing repair removed such a buffer where the
+    # first flop stood near the pin, so it is kept from repair.
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "scan_in_buffer_$chain"]
+    $port_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$port_buffer findITerm X] connect $previous
+    $port_buffer setDoNotTouch 1
     foreach flop $flops {
         set scd [$flop findITerm SCD]
         $scd disconnect
@@ -92,17 +102,32 @@ dict for {chain flops} $chains {
         set previous [q_net $flop]
     }
 
-    # scan_out is tied low in the RTL until now: drop the tie and drive the port from the last flop.
+    # scan_out is tied low in the RTL until now: the chain's last flop takes the place of the tie. The port keeps its
+    # port buffer, whose input moves to the chain. Synthesis also put a buffer between the tie and each port, and a
+    # cell left driving the old net wrote a second driver of the port into the netlist, so the cells that fed only
+    # the port go.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set old [$scan_out getNet]
+    set target $scan_out
+    set net $old
     if {$old ne "NULL"} {
-        $scan_out disconnect
-        if {[llength [$old getITerms]] == 1 && [[[lindex [$old getITerms] 0] getInst] getMaster] eq [[ord::get_db] findMaster $tie_cell]} {
-            odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
-            odb::dbNet_destroy $old
+        set drivers [lmap term [$old getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+        if {[llength [$old getITerms]] == 1 && [llength $drivers] == 1 &&
+            [regexp {__buf_\d+$} [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+            set target [[[lindex $drivers 0] getInst] findITerm A]
+            set net [$target getNet]
+        }
+        $target disconnect
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 &&
+               [[lindex [$net getITerms] 0] isOutputSignal]} {
+            set driver [[lindex [$net getITerms] 0] getInst]
+            set inputs [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? [$term getNet] : [continue]} }]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
         }
     }
-    $scan_out connect $previous
+    $target connect $previous
     puts $report [format "chain %d  %6d flops  first %s  last %s" $chain [llength $flops] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
