@@ -42,6 +42,23 @@ foreach inst $sram_insts {
 # antenna on its wire stay inside the block. The first routed layout had 34 ports wired straight to logic.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# Timing repair may otherwise fold a port buffer into the logic beside it: in run 08 an and2b took the place of
+# m_strain_tuser[12]'s buffer, and sign-off found the port wired straight to logic. Each port's own buffer is
+# therefore held as it is.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set terms [$net getITerms]
+    if {[llength $terms] != 1} continue
+    set inst [[lindex $terms 0] getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "port buffers held: $port_buffers"
+
 # STATUS REGISTER
 # The status register is held at the hub's spine end, where the spine's spare islands lead, because the metal-only
 # revision brings the lanes' clip flags to it along the spine. The placer would pull it down to the register file.
