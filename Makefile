@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv clock-report check-spares check-final handoff
+.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv clock-report check-spares check-final handoff pictures
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -119,14 +119,14 @@ place: floorplan
 	    PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png $(IMAGE_CMD) flow/picture.tcl)
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILE) flow/setup.tcl flow/cts.tcl
+CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/tracker_spares.tcl
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def,$(PNR_CMD) flow/cts.tcl)
 
 # ROUTING
 # Global routing and its repair, the gate on the router's capacity, then detailed routing in a second session.
-ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl flow/route.tcl flow/detail_route.tcl \
+ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl flow/route.tcl flow/detail_route.tcl flow/tracker_spares.tcl \
                flow/congestion.py tools/route_gate.sh
 
 route: cts
@@ -377,6 +377,13 @@ signoff: final
 # CONTINUOUS INTEGRATION
 # The netlist checks run on the routed database that check-route has just built.
 ci: model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim
+
+# README PICTURES
+# The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.
+pictures:
+	@$(call require,pictures,$(REPORTS)/3_place.png $(REPORTS)/6_final.png)
+	magick $(REPORTS)/3_place.png -resize 450x -colors 16 -strip doc/img/placed.png
+	magick $(REPORTS)/6_final.png -resize 450x -colors 16 -strip doc/img/routed.png
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -301,6 +301,10 @@ repair_design -case_ports
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+source $::env(FLOW_DIR)/tracker_spares.tcl
+set spare_report [open $reports/4_cts_tracker_spares.txt w]
+hold_tracker_spares $spare_report
+close $spare_report
 check_placement
 estimate_parasitics -placement
 

@@ -106,6 +106,8 @@ proc gate_sinks {net {parity 0} {inverted_allowed 0}} {
     set gates {}
     foreach term [sinks $net] {
         set inst [$term getInst]
+        # The antenna repair leaves buffers and inverters with open outputs as loads on long nets; they lead nowhere.
+        if {([is_buffer $inst] || [is_inverter $inst]) && [output_net $inst] eq "NULL"} continue
         if {[is_buffer $inst]} {
             lappend gates {*}[gate_sinks [output_net $inst] $parity $inverted_allowed]
         } elseif {[is_inverter $inst]} {

@@ -78,6 +78,10 @@ check_antennas -report_file $reports/5_1_antennas.txt
 global_route -start_incremental
 repair_design
 detailed_placement
+source $::env(FLOW_DIR)/tracker_spares.tcl
+set spare_report [open $reports/5_1_tracker_spares.txt w]
+hold_tracker_spares $spare_report
+close $spare_report
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_final.rpt
 
 # JUDGEMENT
