@@ -24,3 +24,40 @@ Each of the project's own checks was run once on a bad input.
    * - testbench
      - one strain word, one flag bit or one TLAST changed in a scratch copy of a case
      - BENCH FAIL in each case
+   * - route gate (``tools/route_gate.sh`` in ``make route``)
+     - the route log with the router's summary changed to two edges short of tracks; the log without the summary
+     - exit 1 with "2 edges short of tracks"; exit 1 with "no readable router summary"
+   * - route check (``make check-route``)
+     - a summary with setup -0.1 ns and 3 router violations against an empty pending list; a summary of one line
+     - "route check FAIL: 3 router violations, not pending; setup_wns_ns -0.100, not pending", exit 1; exit 1 on the
+       missing figures
+   * - scan-shift simulation (``make scan-sim``)
+     - copies of the placed database with one chain link cut, one flop skipped, one scan enable tied low, one
+       macro's ``csb0`` tied low
+     - chain walk stops at the cut; SCAN SHIFT FAIL on length, on every bit at ``scan_out``, and on the macro
+       selected in shift
+   * - four-state reset simulation (``make reset-sim``)
+     - the reset of ``u_hub.u_regfile.response_valid`` tied off
+     - RESET STATE FAIL, ``s_axil_bvalid`` unknown at 64 of 74 edges
+   * - equivalence (``make equiv``)
+     - one OR gate behind ``m_strain_tdata`` changed to AND; one NAND deep in the datapath changed to NOR
+     - NOT-EQUIVALENT (exit 1) naming the gate; no answer (exit 2) after 123 s, which also fails
+   * - clock report (``make clock-report``)
+     - a weak clkbuf_1 on a 26-pin leaf and one SRAM ``clk0`` disconnected; a SPEF without 621 clock nets; an SDC
+       without its slew limit; a missing database
+     - slew 1.277 ns with 26 pins over; 11 of 12 macro clock pins; "clock nets missing from the SPEF"; "not
+       measured"; "is missing"
+   * - spare-cell check (``make check-spares``)
+     - tracker 2's island moved 60 um and the status island 300 um
+     - six FAIL lines, exit 1
+   * - final floorplan check (``make check-final``)
+     - one SRAM turned to N
+     - three more FAIL lines
+   * - B0 bench (``make b0-bench``)
+     - the B0 bench on A0's RTL; the hold-off flop on the free-running clock; the flag taken at the FIFO head; the
+       clear winning over a same-cycle set
+     - ``holdoff`` and ``saturation`` fail; ``holdoff`` fails; ``saturation`` fails; ``saturation`` fails only
+       through its assertion in ``status_register.sv``
+   * - B0 equivalence (``make b0-equiv``)
+     - the ECO netlist with lane 0's mux inputs swapped
+     - exit 2, 598 registers without a partner
