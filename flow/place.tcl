@@ -275,5 +275,9 @@ foreach {name tile} $tiles {
 puts $density [format "block   %5.1f%%  utilization without taps, of %8.0f um2 of rows" [expr {100 * $all_logic / $all_rows}] $all_rows]
 close $density
 
+# Cells made by script at this stage (the spare islands and the scan_in buffers) join the supplies here, so that the
+# placed database has no open supply pin.
+global_connect
+
 write_db $results/3_place.odb
 write_def $results/3_place.def
