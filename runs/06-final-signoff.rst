@@ -1,4 +1,4 @@
-06: the last whole sign-off runs (runs 07 to 10)
+06: the last whole sign-off runs (runs 07 to 11)
 ================================================
 
 Each of these runs rebuilt the layout from synthesis and ran the whole sign-off command, ``signoff run
@@ -135,4 +135,68 @@ loop 1.5 ns inside the period and sign-off meets it. A session with the A0 const
 loop at +0.725 ns beyond the hold-back (2.225 ns), so the two sessions differ by 0.81 ns; the cause is not traced
 and stands in ``signoff/pending``.
 
-The pictures in ``doc/img`` are of this run's placed and final layouts (``make pictures``).
+
+Run 11
+------
+
+A clean clone of commit 2f347bf failed ``make ci`` at the placed layout check: ``CHECK LAYOUT FAIL: 13704``, every
+supply pin of the 3,426 cells that placement makes by script (the spare islands and the ``scan_in`` buffers) being
+open in the placed database. Commit 7c13d69 runs ``global_connect`` at the end of placement, and the check then
+passes. The placed cells stayed where they were, but the layout differed from run 10's from the tree stage on, so
+the whole sign-off run was repeated (``--record``, 40 minutes, alone on the machine):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 219 s
+   PASS  antenna      1 of 1 items passed, 247 s
+   PASS  crossings    5 of 5 items passed, 306 s
+   PASS  mutants      2 of 2 items passed, 350 s
+   PASS  equiv        6 of 6 items passed, 376 s
+   PASS  electrical   19 of 19 items passed, 540 s
+   PASS  slack        48 of 48 items passed, 549 s
+           setup/func/ss_100C_1v60 0.54086 ns, gen_lane[0]...u_lag.u_earlier.taps[19] to u_lag.product_now[34]
+           recovery/func/ss_100C_1v60 0.47174 ns, u_hub.u_core_reset.u_sync.q to u_egress.u_fifo.out_valid
+           hold/func/ff_n40C_1v95 0.08395 ns, ...u_shift_cordic iteration 10 z_stage[0] to iteration 11
+   PASS  gatesim      24 of 24 items passed, 709 s
+   PASS  power        4 of 4 items passed, 1000 s
+   PASS  ir           2 of 2 items passed, 1151 s
+           drop/VDD 0.35406 % (at most 3), 6.37 mV at clkbuf_leaf_33__000887_ (1231.19, 519.52)
+   PASS  routing      6 of 6 items passed, 1216 s
+   PASS  rtl          7 of 7 items passed, 1364 s
+   PASS  lvs          10 of 10 items passed, 1565 s
+   PASS  drc          3 of 3 items passed, 2308 s
+           note: density was not checked
+   figures: setup_slack_ns=0.47174 hold_slack_ns=0.08395 power_mw=334.5 cell_area_um2=1.485e+06
+            wire_length_um=5.1552e+06
+   SIGNOFF PASS paarl_se: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's recorded figures, and ``doc/img`` its placed and routed pictures
+(``make pictures``). The flow's own extraction had read setup +0.410 ns and hold +0.094 ns, with 32 tracks over the
+cut capacity and no gcell edge short of tracks at the last global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make check-final``
+     - FAIL on tile density only: lanes 68.8, 69.1, 69.8 and 70.5%, hub 68.6%, spine 52.2% (pending)
+   * - ``make check-spares``
+     - CHECK SPARES PASS: 2.20% in 95 islands, tracker islands 3.5 to 10.8 um from their selects, status island
+       41.7 um, spine steps at most 351 um
+   * - ``make clock-report``
+     - CLOCK REPORT FAIL in the two ss sessions: SRAM lead 0.375 to 0.715 ns, 4 of 12 pins above the 0.7 ns edge
+       of the window (pending); hub difference -0.080 ns at ss and -0.003 ns at ff, clock slew at most 0.388 ns
+   * - ``make scan-sim``
+     - SCAN SHIFT PASS, chains of 5,788, 5,752, 5,752, 5,799, 1,388 and 227 flops
+   * - ``make reset-sim``
+     - RESET STATE PASS on the RTL and the netlist
+   * - ``make equiv``
+     - EQUIVALENT (exit 0)
+   * - ``make b0-eco``, ``make b0-equiv``
+     - 73 nets touched with spares only; reseed gate in A0 1.539 to 2.132 ns, through B0's mux 0.604 to 1.363 ns;
+       EQUIVALENT (exit 0) against the B0 RTL
+
+Between runs 10 and 11 the largest SRAM clock lead moved from 0.685 to 0.715 ns and the B0 script's lane 0 figure
+from 1.417 to 1.539 ns, on layouts that differ only in detail.

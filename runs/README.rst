@@ -127,3 +127,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 108,172
      - 1.489
      - `06-final-signoff.rst`
+   * - 11
+     - 7c13d69
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.472
+     - 0
+     - +0.084
+     - 32 over the cut, none short
+     - 0
+     - 108,172
+     - 1.485
+     - `06-final-signoff.rst`
