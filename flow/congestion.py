@@ -2,6 +2,7 @@
 """Overflow of a global route by floorplan region, and a map of it."""
 
 import argparse
+import os
 import re
 import struct
 import sys
@@ -138,7 +139,11 @@ def main():
     totals = defaultdict(lambda: [0, 0, 0])
     markers = []
     hotspots = []
-    for direction, capacity, usage, over, *box in MARKER.findall(open(options.report).read()):
+    # The router writes its congestion report only when some gcell edge is over capacity. The route stage deletes
+    # the reports before it routes, so a missing report means none was written in this session.
+    report_written = os.path.exists(options.report)
+    text = open(options.report).read() if report_written else ""
+    for direction, capacity, usage, over, *box in MARKER.findall(text):
         left, bottom, right, top = (float(value) for value in box)
         name = region_of(boxes, (left + right) / 2, (bottom + top) / 2)
         total = totals[name]
@@ -148,6 +153,8 @@ def main():
         hotspots.append((int(over), direction, int(capacity), int(usage), name, left, bottom))
 
     with open(options.table, "w") as table:
+        if not report_written:
+            table.write(f"the router wrote no congestion report {options.report}: no gcell edge over capacity\n")
         table.write(f"{'region':28} {'horizontal':>10} {'vertical':>9} {'gcells':>7}\n")
         for name in sorted(totals, key=lambda key: -(totals[key][0] + totals[key][1])):
             horizontal, vertical, count = totals[name]

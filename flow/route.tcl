@@ -45,6 +45,11 @@ set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
+# The router writes a congestion report only when some gcell edge is over capacity, so the reports of an earlier
+# run are deleted first: a report that is there was written by this session.
+foreach name {5_1_congestion 5_1_congestion_repaired 5_1_congestion_final} {
+    file delete -force $reports/$name.rpt
+}
 set congestion $reports/5_1_congestion.rpt
 global_route -congestion_report_file $congestion -congestion_iterations 100 -allow_congestion -verbose
 lassign [judge_congestion $congestion 5_1] overflow short

@@ -200,3 +200,10 @@ cut capacity and no gcell edge short of tracks at the last global route.
 
 Between runs 10 and 11 the largest SRAM clock lead moved from 0.685 to 0.715 ns and the B0 script's lane 0 figure
 from 1.417 to 1.539 ns, on layouts that differ only in detail.
+
+The first CI run of the run 11 commit then stopped in the route stage: the first global route left no gcell edge
+over capacity, so the router wrote no congestion report, and the overflow map had nothing to read. The build in
+which run 11 was made still held that report from an earlier layout, so its judgement of the first global route
+("13 tracks of overflow, 10 edges above capacity") was stale. The route stage now deletes the reports before it
+routes and reads a missing one as no overflow, with a line in the table that says so. Rebuilt with that change,
+the routed DEF, the final DEF, the netlist and the GDS equal run 11's, so run 11's sign-off stands for it.
