@@ -78,6 +78,7 @@ load_ff = 20
 figure = "bench_region_interval_cycles"
 max = 1536
 
+# Bounding box of the L outline at 55% utilization (2047.92 x 2989.28 um), with room for two placement sites.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6125000
