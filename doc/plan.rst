@@ -243,6 +243,8 @@ This gives A_box = 3.414 + 0.268 + 0.139 + 1.800 = 5.62 mm2. The height is fixed
 
 The bounding box is about 1.94 x 2.90 mm (5.62 mm2). The L itself is 5.48 mm2, of which the SRAMs take 62%. The limit of 7 mm2 leaves 1.38 mm2 over the bounding box, so the cell area could grow to (7.0 - 3.414 - 0.268 - 0.139) x 0.55 = 1.75 mm2, about 159,000 cells, before the outline reaches it.
 
+At RTL freeze the planned size is the synthesized count: 108,172 cells at ``LANES`` = 4 and 1.235 mm2 of cell area, 20% above the first estimate. The outline was set from that area, 2047.92 x 2989.28 um with the notch (6.12 mm2 bounding box, 5.98 mm2 over the L), and is a fixed goal from then on, so density is won inside it. The size limit that the sign-off run applies is a ceiling of 180,000 cells, twice the estimate, because synthesis settings alone can move the count by about half.
+
 The lanes hold about 80,000 of the cells (0.22 mm2 each), and the hub, ingress, egress and spine registers the rest (0.11 mm2). A tile's placement area is its channel, data gap and edge strip less their halos:
 
 * lanes 0 and 2: (226 - 20) x 1,390 + 40 x 683.1 + 50 x 683.1 = 0.348 mm2, a density of 63%
