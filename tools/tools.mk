@@ -8,6 +8,16 @@ SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 PNR_EXE      ?= laypnr
 PNR_CMD       = $(PNR_EXE) -exit -no_init
 
+# The layout tool times the inputs of a gate that switch together slower than its tables, which sign-off's timer
+# does not. Every layout session sources this file.
+export PNR_TIMING_HOOK := $(abspath tools/timing_hook.tcl)
+
+# EXTRACTION
+# The layout tool's extraction reads about a quarter more capacitance than sign-off's on the same layout and rules,
+# so the final parasitics come from OpenROAD's.
+RCX_EXE      ?= openroad
+RCX_CMD       = $(RCX_EXE) -exit -no_init
+
 # PICTURES
 # The layout tool draws nothing, so pictures come from OpenROAD reading the DEF.
 IMAGE_EXE    ?= openroad
