@@ -4,6 +4,13 @@ create_clock -name core_clk -period 9.615 [get_ports clk]
 # The divider sits outside the block, with rising edges on rising edges of clk, so every path between the domains is timed.
 create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 [get_ports cfg_clk]
 
+# SKEW BETWEEN THE CLOCK PORTS
+# The chip delivers cfg_clk at its pin up to 0.1 ns before or after clk, so cfg_clk carries that window as source
+# latency, early and late, and every crossing is timed at both ends of it. Paths within cfg_clk see the window twice,
+# because source latency is not a common clock path, which costs them 0.2 ns of their 19.23 ns.
+set_clock_latency -source -early -0.10 [get_clocks cfg_clk]
+set_clock_latency -source -late 0.10 [get_clocks cfg_clk]
+
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -34,8 +41,9 @@ set_max_transition 1.0 [current_design]
 
 # UNWRAP LOOP
 # The metal-only revision puts a spare gate into the reseed select of this one-cycle loop, so every path into the
-# tracker's slope register is held 1.5 ns inside the core period.
-set_max_delay 8.115 -to [get_cells {gen_lane*.u_lane.u_dsp.u_tracker.u_slope.taps*}]
+# registers that the select feeds (the tracker's slope, step and discontinuity) is held 1.5 ns inside the period.
+set_max_delay 8.115 -to [get_cells {gen_lane*.u_lane.u_dsp.u_tracker.u_slope.taps* gen_lane*.u_lane.u_dsp.u_tracker.step*
+    gen_lane*.u_lane.u_dsp.u_tracker.discontinuity*}]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -2,15 +2,16 @@ diff --git a/constraints/func.sdc b/constraints/func.sdc
 index 01418f1..f9e4028 100644
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -33,9 +33,8 @@ set_timing_derate -cell_delay -late 1.10 $sram_lib_cell
+@@ -40,10 +40,8 @@ set_timing_derate -cell_delay -late 1.10 $sram_lib_cell
  set_max_transition 1.0 [current_design]
  
  # UNWRAP LOOP
 -# The metal-only revision puts a spare gate into the reseed select of this one-cycle loop, so every path into the
--# tracker's slope register is held 1.5 ns inside the core period.
--set_max_delay 8.115 -to [get_cells {gen_lane*.u_lane.u_dsp.u_tracker.u_slope.taps*}]
-+# The 1.5 ns that A0 held back on the tracker's slope register is spent by the hold-off mux of B0, so the loop is
-+# timed to the core period like every other path.
+-# registers that the select feeds (the tracker's slope, step and discontinuity) is held 1.5 ns inside the period.
+-set_max_delay 8.115 -to [get_cells {gen_lane*.u_lane.u_dsp.u_tracker.u_slope.taps* gen_lane*.u_lane.u_dsp.u_tracker.step*
+-    gen_lane*.u_lane.u_dsp.u_tracker.discontinuity*}]
++# The 1.5 ns that A0 held back on the tracker's registers behind the reseed select is spent by the hold-off mux of
++# B0, so the loop is timed to the core period like every other path.
  
  # PORT BUDGETS
  source /opt/signoff/sdc.tcl
