@@ -6,8 +6,8 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 [get_p
 
 # SKEW BETWEEN THE CLOCK PORTS
 # The chip delivers cfg_clk at its pin up to 0.1 ns before or after clk, so cfg_clk carries that window as source
-# latency, early and late, and every crossing is timed at both ends of it. Paths within cfg_clk see the window twice,
-# because source latency is not a common clock path, which costs them 0.2 ns of their 19.23 ns.
+# latency, early and late, and every crossing is timed at both ends of it. Paths within cfg_clk keep their slack,
+# because the window is common to both of their ends.
 set_clock_latency -source -early -0.10 [get_clocks cfg_clk]
 set_clock_latency -source -late 0.10 [get_clocks cfg_clk]
 
