@@ -67,12 +67,48 @@ check [expr {$cell_area > 0 && $spare_area / $cell_area >= 0.02}] [format "spare
 
 # CONTENTS AND TIES
 # Every island holds each kind, every input is on the island's tie cells, every output is open, and no spare
-# flop is dont_touch.
+# flop is dont_touch. After a metal-only change (SPARES_START_DEF names the start) a spare whose output drives a
+# load is in use, and its inputs must then be driven by the design instead.
 set kinds {sdfxtp sdfrtp nand2_2 nand2_4 nor2_2 nor2_4 and2b_2 and2b_4 inv_2 inv_4 buf_2 buf_4 mux2 conb}
 set bad_contents {}
 set loose_inputs 0
 set driven_outputs 0
 set held_flops 0
+set start_def [expr {[info exists ::env(SPARES_START_DEF)] ? $::env(SPARES_START_DEF) : ""}]
+set used {}
+set undriven_inputs 0
+
+proc in_use {cell} {
+    if {[string match *conb* [[$cell getMaster] getName]]} {
+        return 0
+    }
+    foreach term [$cell getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc driven_by_design {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && !([string match *conb* [[[$other getInst] getMaster] getName]] &&
+                                         [string match spare_* [[$other getInst] getName]])} {
+            return 1
+        }
+    }
+    return 0
+}
+
 dict for {island cells} $islands {
     set names [lmap cell $cells { [$cell getMaster] getName }]
     foreach kind $kinds {
@@ -83,6 +119,15 @@ dict for {island cells} $islands {
     foreach cell $cells {
         if {[is_flop $cell] && [$cell isDoNotTouch]} {
             incr held_flops
+        }
+        if {$start_def ne "" && [in_use $cell]} {
+            lappend used $cell
+            foreach term [$cell getITerms] {
+                if {[$term isInputSignal] && ![driven_by_design [$term getNet]]} {
+                    incr undriven_inputs
+                }
+            }
+            continue
         }
         foreach term [$cell getITerms] {
             set mterm [$term getMTerm]
@@ -111,6 +156,67 @@ check [expr {[llength $bad_contents] == 0}] "every island holds [join $kinds {, 
 check [expr {$loose_inputs == 0}] "spare inputs not on a spare tie cell: $loose_inputs"
 check [expr {$driven_outputs == 0}] "spare outputs that drive a load: $driven_outputs"
 check [expr {$held_flops == 0}] "spare flops under dont_touch: $held_flops"
+
+# USE AND PLACES AFTER A METAL-ONLY CHANGE
+# Each spare keeps the master, origin and orientation that the start DEF gives it.
+if {$start_def ne ""} {
+    set kind_of {}
+    dict for {island cells} $islands {
+        foreach cell $cells {
+            regsub {^sky130_fd_sc_hd__} [[$cell getMaster] getName] {} kind
+            dict lappend kind_of $kind $cell
+        }
+    }
+    set in_use_count [llength $used]
+    set left {}
+    set free_total 0
+    foreach kind [lsort [dict keys $kind_of]] {
+        set free [llength [lmap cell [dict get $kind_of $kind] { if {$cell in $used} continue; set cell }]]
+        lappend left "$kind [expr {[llength [dict get $kind_of $kind]] - $free}] used, $free left"
+        incr free_total $free
+    }
+    check [expr {$undriven_inputs == 0}] "spares in use: $in_use_count, inputs of them not driven by the design: $undriven_inputs"
+    check [expr {$free_total > 0}] "spares left after use: $free_total of [expr {$free_total + $in_use_count}]"
+    foreach line $left {
+        check 1 "  $line"
+    }
+
+    set orientations {N R0 S R180 FN MY FS MX W R90 E R270 FW MYR90 FE MXR90}
+    set start_places {}
+    set unparsed 0
+    set channel [open $start_def]
+    set section 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set section 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            break
+        } elseif {$section && [regexp {^\s*- spare_((?:tracker|spine)\d+|status|lane\d+_\d+)_} $line]} {
+            if {[regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient] &&
+                [dict exists $orientations $orient]} {
+                dict set start_places $name [list $master $x $y [dict get $orientations $orient]]
+            } else {
+                incr unparsed
+            }
+        }
+    }
+    close $channel
+    set moved 0
+    set spare_count 0
+    dict for {island cells} $islands {
+        foreach cell $cells {
+            incr spare_count
+            set name [$cell getName]
+            set place [list [[$cell getMaster] getName] {*}[$cell getLocation] [$cell getOrient]]
+            if {![dict exists $start_places $name] || [dict get $start_places $name] ne $place} {
+                incr moved
+            }
+        }
+    }
+    check [expr {$unparsed == 0 && $moved == 0 && $spare_count == [dict size $start_places] && $spare_count > 0}] \
+        "spares that differ from [file tail $start_def] in master, origin or orientation: $moved of $spare_count\
+        (start [dict size $start_places] cells, $unparsed lines unread)"
+}
 
 # CLOCK LEAVES
 # A leaf is a clock net with register or macro clock pins on it. The tree is walked from both clock ports
@@ -208,15 +314,18 @@ dict for {lane flops} $slope_flops {
 
     set spare_flops [lsearch -all -inline -glob [lmap cell $cells { expr {[is_flop $cell] ? $cell : ""} }] ?*]
     check [expr {[llength $spare_flops] >= 2}] "tracker $lane island spare flops: [llength $spare_flops] (at least 2)"
+    # A flop in use sits on a leaf itself, so its own clock pin is left out and its leaf must be the nearest.
     foreach flop $spare_flops {
         set point [pin_point [$flop findITerm CLK]]
         set far [distance $point $select_point]
         set nearest ""
         set nearest_gap 1e9
         set own_gap 1e9
+        set joined [expr {$flop in $used}]
         dict for {leaf points} $leaf_pins {
             foreach other $points {
                 set gap [distance $point $other]
+                if {$joined && $gap == 0} continue
                 if {$gap < $nearest_gap} {
                     set nearest_gap $gap
                     set nearest $leaf
@@ -226,9 +335,59 @@ dict for {lane flops} $slope_flops {
                 }
             }
         }
+        if {$joined} {
+            set clock_net [[[$flop findITerm CLK] getNet] getName]
+            check [expr {$far <= 30 && $nearest in $own && $clock_net eq $nearest}] [format \
+                "%s in use on leaf %s, nearest other leaf pin on %s at %.1f um" [$flop getName] $clock_net \
+                $nearest $nearest_gap]
+            continue
+        }
         check [expr {$far <= 30 && $nearest in $own}] [format \
             "%s %.1f um from the select, nearest leaf %s at %.1f um, tracker leaf at %.1f um" \
             [$flop getName] $far $nearest $nearest_gap $own_gap]
+    }
+}
+
+# OTHER FLOPS IN USE
+# A used flop outside the tracker islands must sit on the nearest leaf of those below the same clock gate or port.
+proc leaf_source {net} {
+    while {1} {
+        set driver [lindex [lmap term [$net getITerms] { if {![$term isOutputSignal]} continue; set term }] 0]
+        if {$driver eq ""} {
+            return [lmap port [$net getBTerms] { $port getName }]
+        }
+        set inst [$driver getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        if {![regexp {clkbuf|clkinv|__buf_|__inv_} [[$inst getMaster] getName]]} {
+            return none
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+if {$start_def ne ""} {
+    foreach flop $used {
+        if {![is_flop $flop] || [string match spare_tracker* [$flop getName]]} continue
+        set point [pin_point [$flop findITerm CLK]]
+        set source [leaf_source [[$flop findITerm CLK] getNet]]
+        set nearest ""
+        set nearest_gap 1e9
+        dict for {leaf points} $leaf_pins {
+            if {[leaf_source [$block findNet $leaf]] ne $source} continue
+            foreach other $points {
+                set gap [distance $point $other]
+                if {$gap > 0 && $gap < $nearest_gap} {
+                    set nearest_gap $gap
+                    set nearest $leaf
+                }
+            }
+        }
+        set clock_net [[[$flop findITerm CLK] getNet] getName]
+        check [expr {$source ne "none" && $clock_net eq $nearest}] [format \
+            "%s in use on leaf %s, nearest other leaf pin below %s on %s at %.1f um" [$flop getName] $clock_net \
+            $source $nearest $nearest_gap]
     }
 }
 

@@ -18,6 +18,13 @@ read_sdc $::env(SDC_FILE)
 set report [open $eco_reports/eco_b0.txt w]
 puts $report "start $input ([expr {$routed ? "routed" : "placed"}])"
 
+# START STATE
+# Places and li1 wiring of the start, held against the result once routing ends.
+source $::env(FLOW_DIR)/b0_checks.tcl
+set start_places [cell_places $block]
+set start_li1 [li1_wiring $block]
+set former_terms {}
+
 # NETLIST QUERIES
 # Instance names may carry escapes before brackets, so they are compared without them.
 proc plain {name} {
@@ -196,6 +203,14 @@ proc centre {inst} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pin_point {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        return [centre [$term getInst]]
+    }
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
 proc distance {a b} {
     expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
 }
@@ -243,7 +258,7 @@ set taken {}
 
 # A spare's inputs leave their tie nets, whose dont_touch is lifted for the change and set again after it.
 proc take_spare {island cell} {
-    global instances block touched taken report
+    global instances block touched taken report former_terms
     foreach index {0 1 2 3 4 5} {
         set name ${island}_${cell}_$index
         if {![dict exists $instances $name] || $name in $taken} continue
@@ -255,6 +270,7 @@ proc take_spare {island cell} {
             set net [$term getNet]
             if {$net eq "NULL" || ![$term isInputSignal]} continue
             $net setDoNotTouch 0
+            dict lappend former_terms [$net getName] $term
             $term disconnect
             $net setDoNotTouch 1
             lappend touched $net
@@ -284,10 +300,11 @@ proc take_spare {island cell} {
 }
 
 proc connect {inst pin net} {
-    global touched
+    global touched former_terms
     set term [$inst findITerm $pin]
     if {[$term getNet] ne "NULL"} {
         lappend touched [$term getNet]
+        dict lappend former_terms [[$term getNet] getName] $term
         $term disconnect
     }
     $term connect $net
@@ -309,13 +326,57 @@ proc move_loads {from to keep} {
     }
 }
 
+# SCAN CHAINS
+# Each chain of the start is walked back from its scan_out port, to know the chain of every flop. The walk must
+# agree with the stitch report, whose lengths plus the joined spares are the B0 lengths.
+set stitched {}
+set channel [open $::env(B0_SCAN_START)]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain\s+(\d+)\s+(\d+) flops} $line -> chain length]} {
+        dict set stitched $chain $length
+    }
+}
+close $channel
+if {[dict size $stitched] == 0} {
+    error "no chain lengths in $::env(B0_SCAN_START)"
+}
+
+set chain_of {}
+dict for {chain length} $stitched {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set walked 0
+    while {[set term [driver $net]] ne "NULL"} {
+        set inst [$term getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            dict set chain_of [$inst getName] $chain
+            incr walked
+            set net [pin_net $inst SCD]
+        } elseif {[regexp {^(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv|clkinvlp|bufinv)$} \
+                      [master_kind $inst]]} {
+            set net [pin_net $inst A]
+        } else {
+            error "scan chain $chain passes through [$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    if {[lsearch -exact [lmap port [$net getBTerms] { $port getName }] "scan_in\[$chain\]"] < 0} {
+        error "scan chain $chain does not start at scan_in\[$chain\]"
+    }
+    if {$walked != $length} {
+        error "scan chain $chain has $walked flops in the start database and $length in $::env(B0_SCAN_START)"
+    }
+}
+set joined {}
+
 # A used spare flop goes into its chain just ahead of a chain flop nearby, so the chain keeps one path.
 proc join_chain {spare neighbour} {
-    global report
+    global report chain_of joined
+    set chain [dict get $chain_of [$neighbour getName]]
     connect $spare SCD [pin_net $neighbour SCD]
     connect $spare SCE [pin_net $neighbour SCE]
     connect $neighbour SCD [output_net $spare]
-    puts $report "  [$spare getName] joins the scan chain ahead of [$neighbour getName]"
+    dict lappend joined $chain [$spare getName]
+    puts $report "  [$spare getName] joins scan chain $chain ahead of [$neighbour getName]"
+    return $chain
 }
 
 # Long nets get a buffer at each spine island close to their straight path, so that no stretch is much longer
@@ -364,10 +425,38 @@ proc parasitics {stage} {
     foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
         define_process_corner -ext_model_index 0 $corner
         extract_parasitics -ext_model_file $rules
-        write_spef $eco_results/${stage}_$corner.spef
+        write_spef $eco_results/6_${stage}_$corner.spef
     }
-    read_spef -corner slow $eco_results/${stage}_slow.spef
-    read_spef -corner fast $eco_results/${stage}_fast.spef
+    read_spef -corner slow $eco_results/6_${stage}_slow.spef
+    read_spef -corner fast $eco_results/6_${stage}_fast.spef
+}
+
+# The clock gate or port at the top of a clock net's branch, past the tree's buffers and inverters.
+set clock_sources {}
+proc clock_source {net} {
+    global clock_sources
+    set start [$net getName]
+    if {[dict exists $clock_sources $start]} {
+        return [dict get $clock_sources $start]
+    }
+    while {1} {
+        set inst [driver_inst $net]
+        if {$inst eq "NULL"} {
+            set source [lmap port [$net getBTerms] { $port getName }]
+            break
+        }
+        if {[master_kind $inst] eq "dlclkp"} {
+            set source [$inst getName]
+            break
+        }
+        if {![regexp {^(clkbuf|clkinv|buf|inv)$} [master_kind $inst]]} {
+            set source "none"
+            break
+        }
+        set net [pin_net $inst A]
+    }
+    dict set clock_sources $start $source
+    return $source
 }
 
 proc drive_size {inst} {
@@ -481,21 +570,31 @@ foreach lane $lanes {
     connect $holdoff D $hold_in
     connect $holdoff Q $holdoff_q
 
-    # The nearest leaf among the tracker's own flops, which all hang on its gate.
+    # The flop joins the leaf whose flop clock pin is nearest to its own among the tracker's flops, which all hang
+    # on the tracker's gate. Its scan neighbour is the nearest of those flops.
+    set clock_pin [pin_point [$holdoff findITerm CLK]]
     set leaf ""
     set leaf_distance 1e12
+    set neighbour_distance 1e12
     dict for {name inst} $instances {
-        if {![string match "gen_lane\\\[$lane\\\].u_lane.u_dsp.u_tracker.*" $name] || [$inst findITerm CLK] eq "NULL"} continue
-        set gap [distance [centre $inst] [centre $holdoff]]
-        if {$gap < $leaf_distance && [$inst findITerm SCD] ne "NULL"} {
+        if {![string match "gen_lane\\\[$lane\\\].u_lane.u_dsp.u_tracker.*" $name] || [$inst findITerm SCD] eq "NULL"} continue
+        set gap [distance [pin_point [$inst findITerm CLK]] $clock_pin]
+        if {$gap < $leaf_distance} {
             set leaf [$inst findITerm CLK]
             set leaf_distance $gap
+        }
+        set gap [distance [centre $inst] [centre $holdoff]]
+        if {$gap < $neighbour_distance} {
+            set neighbour_distance $gap
             set neighbour $inst
         }
     }
     connect $holdoff CLK [$leaf getNet]
-    puts $report "  hold-off flop on clock net [[$leaf getNet] getName], [format %.1f $leaf_distance] um from [$neighbour getName]"
-    join_chain $holdoff $neighbour
+    puts $report "  hold-off flop on clock net [[$leaf getNet] getName], [format %.1f $leaf_distance] um from the clock pin\
+        of [[$leaf getInst] getName]"
+    if {[set chain [join_chain $holdoff $neighbour]] != $lane} {
+        error "lane $lane: the hold-off flop would join scan chain $chain, not the lane's own"
+    }
     dict set after $lane [list $select $holdoff]
 }
 
@@ -562,7 +661,24 @@ connect $set_or_hold A $clip_n
 connect $set_or_hold B [output_net $hold]
 connect $set_or_hold Y [new_net b0_saturated_next]
 connect $saturated D [output_net $set_or_hold]
-connect $saturated CLK [pin_net $done CLK]
+
+# The flag flop joins the leaf of the nearest flop clock pin that carries the status register's clock (the same
+# clock gate or port at the top of its branch), since the nearest leaf of all may be gated.
+set status_clock [clock_source [pin_net $done CLK]]
+set clock_pin [pin_point [$saturated findITerm CLK]]
+set leaf ""
+set leaf_distance 1e12
+foreach inst [$block getInsts] {
+    if {$inst eq $saturated || [$inst findITerm SCD] eq "NULL" || [[set term [$inst findITerm CLK]] getNet] eq "NULL"} continue
+    set gap [distance [pin_point $term] $clock_pin]
+    if {$gap < $leaf_distance && [clock_source [$term getNet]] eq $status_clock} {
+        set leaf $term
+        set leaf_distance $gap
+    }
+}
+connect $saturated CLK [$leaf getNet]
+puts $report "  flag flop on clock net [[$leaf getNet] getName], [format %.1f $leaf_distance] um from the clock pin of\
+    [[$leaf getInst] getName], below $status_clock"
 connect $saturated RESET_B [pin_net $done RESET_B]
 join_chain $saturated $done
 
@@ -614,26 +730,107 @@ connect $read_bit D [output_net $read_mux]
 # Only the touched nets lose their wires; every other net keeps its routing and the router patches around them.
 set touched [lsort -unique $touched]
 puts $report "touched nets [llength $touched]"
-if {$routed} {
+set failures {}
+if {!$routed} {
+    lappend failures "the start database has no routed wires"
+} else {
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $eco_reports/eco_b0_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-        -verbose 1
-    detailed_route -check_only -output_drc $eco_reports/eco_b0_drc_check.rpt
-    set channel [open $eco_reports/eco_b0_drc_check.rpt]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-    puts $report "router violations $violations"
+
+    # The router cures antennas with bridges alone, since its default cure adds diodes and repeaters, which a
+    # metal-only revision cannot take. The spare islands hold no diode.
+    set route_options {-bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -bridge_antennas}
+    detailed_route -output_drc $eco_reports/eco_b0_drc.rpt {*}$route_options
+    for {set round 1} {$round <= 2} {incr round} {
+        set antennas [check_antennas]
+        puts $report "antenna round $round: $antennas nets"
+        if {$antennas == 0} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
+        detailed_route -output_drc $eco_reports/eco_b0_drc.rpt {*}$route_options
+    }
+
+    # ROUTE CHECKS
+    set antennas [check_antennas -report_file $eco_reports/eco_b0_antennas.txt]
+    puts $report "antenna violations $antennas"
+    if {$antennas != 0} {
+        lappend failures "$antennas nets break the antenna rule, see eco_b0_antennas.txt"
+    }
+
+    set drc_file $eco_reports/eco_b0_drc_check.rpt
+    file delete $drc_file
+    detailed_route -check_only -output_drc $drc_file
+    if {![file exists $drc_file]} {
+        lappend failures "the router check wrote no report"
+    } else {
+        set channel [open $drc_file]
+        set violations [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+        puts $report "router violations $violations"
+        if {$violations != 0} {
+            lappend failures "$violations router violations, see [file tail $drc_file]"
+        }
+    }
+
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    puts $report "unrouted nets [llength $unrouted]"
+    if {[llength $unrouted] > 0} {
+        lappend failures "[llength $unrouted] nets without wires, the first [lindex $unrouted 0]"
+    }
+
+    set li1_changes [compare_li1 $block $start_li1 [li1_wiring $block] $former_terms]
+    puts $report "li1 shapes of the start [tcl::mathop::+ 0 {*}[dict values $start_li1]],\
+        added or removed outside pins [llength $li1_changes]"
+    foreach line [lrange $li1_changes 0 19] {
+        puts $report "  $line"
+    }
+    if {[llength $li1_changes] > 0} {
+        lappend failures "[llength $li1_changes] li1 shapes changed"
+    }
 }
+
+# PLACES
+# A metal-only revision keeps every cell: the same instances, masters, origins and orientations as the start.
+set place_changes [compare_places $start_places [cell_places $block]]
+puts $report "instances [dict size $start_places] at the start, added, removed, moved or resized [llength $place_changes]"
+foreach line [lrange $place_changes 0 19] {
+    puts $report "  $line"
+}
+if {[llength $place_changes] > 0} {
+    lappend failures "[llength $place_changes] instances added, removed, moved or resized"
+}
+
+if {[llength $failures] > 0} {
+    puts $report "B0 ECO FAIL: [join $failures {; }]"
+    close $report
+    puts "B0 ECO FAIL: [join $failures {; }]"
+    exit 1
+}
+puts $report "B0 ECO checks pass"
 
 # RESULTS
 write_db $eco_results/6_b0.odb
 write_def $eco_results/6_b0.def
 write_verilog $eco_results/6_b0.v
+
+# The B0 chain lengths, in the stitch report's form, for the scan-shift simulation.
+set chains [open $eco_reports/scan_chains.txt w]
+dict for {chain length} $stitched {
+    set spares [expr {[dict exists $joined $chain] ? [dict get $joined $chain] : {}}]
+    puts $chains [format "chain %d  %6d flops  A0 %d, joined %s" $chain [expr {$length + [llength $spares]}] \
+        $length [expr {[llength $spares] ? [join $spares {, }] : "none"}]]
+}
+close $chains
+
 parasitics b0
 
 # TIMING

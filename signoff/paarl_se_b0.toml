@@ -1,4 +1,4 @@
-include = "signoff/paarl_se.limits.toml"
+include = ["signoff/paarl_se.limits.toml", "signoff/paarl_se_power.toml"]
 name = "paarl_se-b0"
 design = "build/b0/src/design.json"
 patience = 4
@@ -9,14 +9,18 @@ def = "build/b0/6_b0.def"
 gds = "build/b0/6_b0.gds"
 
 # METAL-ONLY REVISION
-# B0 keeps A0's cells, places, pins, outline and ports, and every wire on li1, so that diffusion through li1 and
-# licon stay as A0 taped them out. The used spare flops are new sinks of the clock tree.
+# B0 keeps A0's cells, places, pins, outline and ports, so that the layers from diffusion to licon stay as taped out.
+# The used spare flops are new sinks of the clock tree. li1 is not listed under layers, because the check counts
+# every mcon via as a li1 shape, and each rewired spare pin needs its mcon vias changed. The ECO script holds li1
+# instead: it fails on any li1 wire that comes or goes, and on an mcon via whose li1 pad leaves the cell's pin.
 [frozen]
 start = "build/paarl_se/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["li1"]
 except = ["spare_tracker*_sdfxtp_1_*", "spare_status_sdfrtp_1_*"]
 reason = "spare flops that go into use join their nearest clock leaf, so they are added sinks of the clock tree"
+
+[decks]
+density = true
 
 # MODES
 [[mode]]
@@ -35,12 +39,18 @@ input_ns = [10.0, 10.0]
 output_ns = [10.0, 10.0]
 
 # MACROS
+# The SRAM LEF copy with gate areas on its input pins, as for A0.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/paarl_se/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["gen_lane*.u_lane.u_baseline.gen_macro*.u_sram.u_macro/addr0*", "gen_lane*.u_lane.u_baseline.gen_macro*.u_sram.u_macro/wmask0*"]
 reason = "the memory view limits address and mask slew to 0.04 ns, which no cell of the kit drives; the SDC's design-wide limit holds them"
+
+[[timing.macro_pin]]
+name = "gen_lane*.u_lane.u_baseline.gen_macro*.u_sram.u_macro/addr1*"
+reason = "the unused read port's address pins hang on one tie cell a macro and never switch; the view's 0.04 ns limit is for a driven address, and the SDC's design-wide limit holds them"
 
 # SCAN
 [[inserted]]
@@ -48,3 +58,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "registers are word aligned and the two lowest address bits are ignored; no writable register has bits above 23, so the top data byte and its strobe are never read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_hub.u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin enters only its two-stage synchronizer, which asserts and releases the core reset on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_hub.u_cfg_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "the configuration reset pin enters its two-stage synchronizer, which asserts and releases the register file's reset"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "the pin also closes AXI4-Lite's ready and valid at once, so that no transfer is taken while the register file is in reset; a handshake register that the closing edge catches in mid-capture is cleared by the synchronized reset, which holds the register file for two cfg_clk cycles beyond the pin's release, before anything reads it (reset_cfg and reset_min runs)"
