@@ -4,15 +4,17 @@ create_clock -name core_clk -period 9.615 [get_ports clk]
 # The divider sits outside the block, with rising edges on rising edges of clk, so every path between the domains is timed.
 create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 [get_ports cfg_clk]
 
-# SKEW BETWEEN THE CLOCK PORTS
-# The chip delivers cfg_clk at its pin up to 0.1 ns before or after clk, so cfg_clk carries that window as source
-# latency, early and late, and every crossing is timed at both ends of it. Paths within cfg_clk keep their slack,
-# because the window is common to both of their ends.
-set_clock_latency -source -early -0.10 [get_clocks cfg_clk]
-set_clock_latency -source -late 0.10 [get_clocks cfg_clk]
-
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# SKEW BETWEEN THE CLOCK PORTS
+# The chip delivers cfg_clk at its pin up to 0.1 ns before or after clk, so every crossing carries 0.1 ns more
+# uncertainty in each direction, for setup and hold. A source latency on the generated clock would say the same,
+# but it replaces the latency that the timer measures from the master clock.
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -setup 0.4
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -setup 0.4
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -hold 0.15
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -hold 0.15
 
 # MODE
 # Functional use holds scan_mode low, which selects the reset synchronizers and enables the SRAM chip selects.

@@ -2,7 +2,7 @@ diff --git a/constraints/func.sdc b/constraints/func.sdc
 index 01418f1..f9e4028 100644
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -40,10 +40,8 @@ set_timing_derate -cell_delay -late 1.10 $sram_lib_cell
+@@ -42,10 +42,8 @@ set_timing_derate -cell_delay -late 1.10 $sram_lib_cell
  set_max_transition 1.0 [current_design]
  
  # UNWRAP LOOP
