@@ -7,6 +7,9 @@ synth = "build/paarl_se/1_synth.v"
 def = "build/paarl_se/6_final.def"
 gds = "build/paarl_se/6_final.gds"
 
+[decks]
+density = true
+
 # MODES
 [[mode]]
 name = "func"
