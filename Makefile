@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv clock-report check-spares check-final handoff pictures
+.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -137,14 +137,22 @@ route: cts
 # The stream takes every cell and macro from the kit's GDS, placed and wired as the routed DEF gives them.
 GDS_LIBRARIES = $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 LAYER_MAP     = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-FINAL_INPUTS  = $(RESULTS)/5_route.def $(SDC_FILE) flow/setup.tcl flow/final.tcl flow/gds.py flow/picture.tcl
+FINAL_INPUTS  = $(RESULTS)/5_route.def $(SDC_FILE) flow/setup.tcl flow/final.tcl flow/extract.tcl \
+                flow/final_timing.tcl flow/gds.py flow/picture.tcl
+
+# $(1) DEF, $(2) SPEF, $(3) corner, $(4) extraction rules
+extract = EXTRACT_DEF=$(abspath $(1)) EXTRACT_SPEF=$(abspath $(2)) EXTRACT_CORNER=$(3) EXTRACT_RULES=$(4) \
+    $(RCX_CMD) flow/extract.tcl
+extract_final = $(call extract,$(RESULTS)/6_final.def,$(RESULTS)/6_final_$(1).spef,$(1),$(2))
+GDS_ARGS = --top $(DESIGN) --map $(LAYER_MAP) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+    $(addprefix --gds ,$(GDS_LIBRARIES))
 
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds,\
 	    $(PNR_CMD) flow/final.tcl && \
-	    python3 flow/gds.py --def $(RESULTS)/6_final.def --top $(DESIGN) --map $(LAYER_MAP) \
-	        --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) $(addprefix --gds ,$(GDS_LIBRARIES)) \
-	        --out $(RESULTS)/6_final.gds && \
+	    $(call extract_final,slow,$(RCX_SLOW)) && $(call extract_final,fast,$(RCX_FAST)) && \
+	    $(PNR_CMD) flow/final_timing.tcl && \
+	    python3 flow/gds.py --def $(RESULTS)/6_final.def $(GDS_ARGS) --out $(RESULTS)/6_final.gds && \
 	    PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(REPORTS)/6_final.png $(IMAGE_CMD) flow/picture.tcl)
 
 # CHECKS
@@ -263,18 +271,126 @@ b0-tree:
 b0-bench: b0-tree
 	$(SIGNOFF) run signoff/paarl_se_b0.toml --only lock,design,bench --out $(B0)/signoff/bench
 
+# The ECO fails on a router or antenna violation, an unrouted net, a changed li1 shape, or a cell that was added,
+# moved or resized. Its GDS is merged as the final stage merges A0's.
+B0_START_DEF     ?= $(B0_START:.odb=.def)
+B0_SCAN_START    ?= $(REPORTS)/scan_chains.txt
+B0_OUTPUTS        = $(addprefix $(B0)/6_b0,.odb .def .v _equiv.v _slow.spef _fast.spef .gds) \
+                    $(addprefix $(B0)/reports/,eco_b0.txt scan_chains.txt 6_b0.png)
+
 b0-eco: b0-tree
-	@mkdir -p $(B0)/reports
-	@test -f $(B0_START) || { echo "b0-eco: no routed database $(B0_START)"; exit 1; }
-	@rm -f $(B0)/6_b0.odb $(B0)/6_b0.def $(B0)/6_b0.v $(B0)/6_b0_equiv.v $(B0)/reports/eco_b0.txt
+	@mkdir -p $(B0)/reports $(B0)/logs
+	@$(call require,b0-eco,$(B0_START) $(B0_SCAN_START))
+	@rm -f $(B0_OUTPUTS)
 	B0_START=$(abspath $(B0_START)) B0_RESULTS=$(abspath $(B0)) B0_REPORTS=$(abspath $(B0)/reports) \
-	    SDC_FILE=$(abspath $(B0_SRC))/constraints/func.sdc NUM_THREADS=$(B0_THREADS) \
-	    $(PNR_CMD) flow/eco_b0.tcl > $(B0)/eco.log 2>&1 || { tail -40 $(B0)/eco.log; exit 1; }
+	    B0_SCAN_START=$(abspath $(B0_SCAN_START)) SDC_FILE=$(abspath $(B0_SRC))/constraints/func.sdc \
+	    NUM_THREADS=$(B0_THREADS) $(PNR_CMD) flow/eco_b0.tcl > $(B0)/eco.log 2>&1 || \
+	    { tail -40 $(B0)/eco.log; exit 1; }
+	$(call extract,$(B0)/6_b0.def,$(B0)/6_b0_slow.spef,slow,$(RCX_SLOW)) > $(B0)/logs/extract_slow.log 2>&1 && \
+	$(call extract,$(B0)/6_b0.def,$(B0)/6_b0_fast.spef,fast,$(RCX_FAST)) > $(B0)/logs/extract_fast.log 2>&1 || \
+	    { tail -20 $(B0)/logs/extract_*.log; exit 1; }
+	python3 flow/gds.py --def $(B0)/6_b0.def $(GDS_ARGS) --out $(B0)/6_b0.gds > $(B0)/logs/gds.log 2>&1 || \
+	    { tail -20 $(B0)/logs/gds.log; exit 1; }
+	PICTURE_DEF=$(B0)/6_b0.def PICTURE_PNG=$(B0)/reports/6_b0.png $(IMAGE_CMD) flow/picture.tcl \
+	    > $(B0)/logs/picture.log 2>&1 || { tail -20 $(B0)/logs/picture.log; exit 1; }
 	@cat $(B0)/reports/eco_b0.txt
 
 b0-equiv: b0-tree
 	@test -f $(B0)/6_b0_equiv.v || { echo "b0-equiv: run b0-eco first"; exit 1; }
 	RTL_LIST=$(B0_RTL_LIST) $(call EQUIV_RUN,$(B0)/equiv,$(B0)/6_b0_equiv.v,equiv b0)
+
+# RESEED SELECT
+# The unwrap loop's registers behind the reseed select, timed at ss with the B0 constraints on A0's layout (the
+# reserve for the hold-off mux) and on B0's (what is left after it), each on its own extraction.
+B0_RESEED := $(B0)/reports/reseed_timing.txt
+
+# $(1) revision, $(2) database, $(3) SPEF
+reseed_session = RESEED_REVISION=$(1) RESEED_DB=$(abspath $(2)) RESEED_SPEF=$(abspath $(3)) \
+    RESEED_SDC=$(abspath $(B0_SRC))/constraints/func.sdc RESEED_SRAM_LIB=$(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib \
+    RESEED_REPORT=$(abspath $(B0)/reports/reseed_$(1).txt) NUM_THREADS=$(CHECK_THREADS) \
+    $(PNR_CMD) flow/reseed_timing.tcl > $(B0)/logs/reseed_$(1).log 2>&1 || \
+    { tail -20 $(B0)/logs/reseed_$(1).log; echo "b0-reseed: FAIL, the $(1) session stopped"; exit 1; }
+
+b0-reseed:
+	@$(call require,b0-reseed,$(RESULTS)/6_final.odb $(FINAL_SPEF)_slow.spef $(B0)/6_b0.odb $(B0)/6_b0_slow.spef)
+	@mkdir -p $(B0)/reports $(B0)/logs
+	@$(call reseed_session,A0,$(RESULTS)/6_final.odb,$(FINAL_SPEF)_slow.spef)
+	@$(call reseed_session,B0,$(B0)/6_b0.odb,$(B0)/6_b0_slow.spef)
+	@{ cat $(B0)/reports/reseed_A0.txt; tail -n +2 $(B0)/reports/reseed_B0.txt; } > $(B0_RESEED)
+	@cat $(B0_RESEED)
+	@awk '$$1 == "A0" { for (i = 3; i <= 5; i++) if ($$i < 1.5) bad = 1 } $$1 == "B0" { for (i = 3; i <= 5; i++) if ($$i < 0) bad = 1 } \
+	    END { exit bad }' $(B0_RESEED) || { echo "b0-reseed: FAIL, A0 under the 1.5 ns reserve or B0 under 0"; exit 1; }
+	@echo "b0-reseed: PASS, A0 holds the 1.5 ns reserve and B0 meets setup"
+
+# BASE-LAYER XOR
+# Every layer below mcon, flattened from the top cell, must be equal in A0 and B0. The kit's KLayout map names
+# li1, the metals and the well pins only, so the script takes diffusion, poly, licon and the implants from the
+# kit's layer properties by name.
+LAYER_PROPERTIES := $(dir $(LAYER_MAP))sky130A.lyp
+B0_XOR_INPUTS     = $(RESULTS)/6_final.gds $(B0)/6_b0.gds $(LAYER_MAP) $(LAYER_PROPERTIES)
+B0_XOR_REPORT    := $(B0)/reports/b0_xor.txt
+
+# $(1) B0 GDS, $(2) report
+b0_xor_run = python3 flow/b0_xor.py --a0 $(RESULTS)/6_final.gds --b0 $(1) --top $(DESIGN) --map $(LAYER_MAP) \
+    --properties $(LAYER_PROPERTIES) --threads $(B0_THREADS) --report $(2)
+
+b0-xor:
+	@$(call require,b0-xor,$(B0_XOR_INPUTS))
+	@mkdir -p $(B0)/reports; rm -f $(B0_XOR_REPORT)
+	$(call b0_xor_run,$(B0)/6_b0.gds,$(B0_XOR_REPORT))
+
+# The XOR on copies of A0's GDS from tests/xor/make_bad.py. The unchanged copy must pass, the copy with one cell
+# moved by a site must fail on diffusion and poly, and the copy with one added li1 square must fail on li1.drawing
+# alone.
+XOR_BUILD := build/xor
+
+# $(1) case, $(2) exit status, $(3) extended pattern of the verdict line
+xor_case = $(call b0_xor_run,$(XOR_BUILD)/$(1).gds,$(XOR_BUILD)/$(1).txt) > $(XOR_BUILD)/$(1).log 2>&1; \
+    status=$$?; verdict=$$(tail -1 $(XOR_BUILD)/$(1).txt 2>/dev/null); \
+    if [ $$status -eq $(2) ] && echo "$$verdict" | grep -Eqx '$(3)'; then echo "$(1): $$verdict"; \
+    else echo "$(1): unexpected, exit $$status, $${verdict:-no verdict}, log in $(XOR_BUILD)/$(1).log"; failed=1; fi
+
+b0-xor-bad:
+	@$(call require,b0-xor-bad,$(RESULTS)/6_final.gds $(LAYER_MAP) $(LAYER_PROPERTIES))
+	@mkdir -p $(XOR_BUILD); rm -f $(XOR_BUILD)/unchanged.* $(XOR_BUILD)/moved_cell.* $(XOR_BUILD)/added_li1.*
+	python3 tests/xor/make_bad.py --gds $(RESULTS)/6_final.gds --top $(DESIGN) --map $(LAYER_MAP) \
+	    --properties $(LAYER_PROPERTIES) --out $(XOR_BUILD)
+	@failed=0; \
+	$(call xor_case,unchanged,0,B0 XOR PASS); \
+	$(call xor_case,moved_cell,1,B0 XOR FAIL: .*diff\.drawing .*poly\.drawing .*); \
+	$(call xor_case,added_li1,1,B0 XOR FAIL: li1\.drawing [0-9]+/[0-9]+:[^;]*); \
+	test $$failed -eq 0 && echo "b0-xor-bad: the XOR passes the unchanged copy and fails both bad copies"
+
+# B0 CHECKS
+# The project's own checks on the B0 database, with B0's constraints and RTL, and their outputs under build/b0.
+# They read the sources and layout that b0-eco left and build nothing. check-spares compares the spares with the
+# start DEF and reports what is left.
+B0_RTL_FILES  = $(patsubst rtl/%,$(B0_SRC)/rtl/%,$(RTL_FILES))
+B0_CHECK_VARS = CHECK_STAGE=6_b0 CHECK_DB=$(B0)/6_b0.odb CHECK_DIR=$(B0)/netcheck FINAL_DB=$(B0)/6_b0.odb \
+                FINAL_SPEF=$(B0)/6_b0 LOGS=$(B0)/logs SDC_FILE=$(abspath $(B0_SRC))/constraints/func.sdc \
+                SDC_SCAN=$(abspath $(B0_SRC))/constraints/scan_shift.sdc
+B0_CHECKS     = b0-clock-report b0-spares b0-scan-sim b0-reset-sim
+
+.PHONY: b0-checks $(B0_CHECKS)
+
+b0-clock-report:
+	@$(MAKE) --no-print-directory clock-report $(B0_CHECK_VARS) CLOCK_TABLE=$(B0)/reports/clock_report.txt
+
+b0-spares:
+	@$(MAKE) --no-print-directory check-spares $(B0_CHECK_VARS) REPORTS=$(B0)/reports \
+	    SPARES_START_DEF=$(abspath $(B0_START_DEF))
+
+b0-scan-sim:
+	@$(MAKE) --no-print-directory scan-sim $(B0_CHECK_VARS) SCAN_REPORT=$(B0)/reports/scan_chains.txt
+
+b0-reset-sim:
+	@$(MAKE) --no-print-directory reset-sim $(B0_CHECK_VARS) RTL_FILES="$(B0_RTL_FILES)"
+
+b0-checks:
+	@failed=""; \
+	for target in $(B0_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "b0-checks: failed:$$failed"; exit 1; fi; \
+	echo "b0-checks: $(B0_CHECKS) pass"
 
 # FINAL CHECKS AND HAND-OFF
 # These read the final layout and build nothing, so a missing input fails them. They run on four threads, because
@@ -284,7 +400,6 @@ FINAL_DEF     ?= $(RESULTS)/6_final.def
 FINAL_SPEF    ?= $(RESULTS)/6_final
 CHECK_THREADS := 4
 CLOCK_TABLE   ?= $(REPORTS)/clock_report.txt
-HANDOFF       := $(BUILD)/handoff
 
 # $(1) label, $(2) files
 require = for file in $(2); do test -s $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
@@ -320,6 +435,25 @@ check-spares: $(SRAM_LIB)
 	    echo "check-spares: FAIL, log in $(LOGS)/check_spares.log"; exit 1; \
 	fi
 
+# WIRE ESTIMATES AND AREA GROWTH
+# Reports for the records: the placement and global-route estimates of the routed netlist against its extraction,
+# on the longest nets of each lane and of the hub, and the cell area of each stage by class.
+rc-compare:
+	@$(call require,rc-compare,$(RESULTS)/5_1_placement_estimate_slow.spef $(RESULTS)/5_1_route_estimate_slow.spef $(FINAL_SPEF)_slow.spef)
+	@mkdir -p $(REPORTS)
+	@python3 flow/rc_compare.py --placement $(RESULTS)/5_1_placement_estimate_slow.spef \
+	    --global-route $(RESULTS)/5_1_route_estimate_slow.spef --extracted $(FINAL_SPEF)_slow.spef \
+	    > $(REPORTS)/rc_compare.txt
+	@sed -n '1,9p' $(REPORTS)/rc_compare.txt
+
+area-growth:
+	@$(call require,area-growth,$(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/4_cts.def $(FINAL_DEF))
+	@mkdir -p $(REPORTS)
+	@python3 flow/growth.py --lef $(CELL_LEF) --stage floorplan=$(RESULTS)/2_floorplan.def \
+	    --stage place=$(RESULTS)/3_place.def --stage cts=$(RESULTS)/4_cts.def --stage final=$(FINAL_DEF) \
+	    > $(REPORTS)/area_growth.txt
+	@cat $(REPORTS)/area_growth.txt
+
 # The floorplan targets again, on the routed and filled layout.
 check-final: $(SRAM_LEF)
 	@$(call require,check-final,$(FINAL_DEF) $(RESULTS)/2_floorplan.def)
@@ -329,34 +463,127 @@ check-final: $(SRAM_LEF)
 	status=$$?; cat $(REPORTS)/check_final.txt; \
 	test $$status -eq 0 || { echo "check-final: FAIL"; exit 1; }
 
-# The timing models come from one session for each corner, and each mode's SDC from a session of its own.
-HANDOFF_INPUTS = $(FINAL_DB) $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(FINAL_SPEF)_slow.spef \
-                 $(FINAL_SPEF)_fast.spef
-HANDOFF_VIEWS  = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
-                 _func.sdc _scan_shift.sdc)
+# HAND-OFF VIEWS
+# A0's views come from the final layout, and REVISION=b0 takes B0's from the ECO's database and constraints. The
+# timing models come from one session for each corner, and each mode's SDC from a session of its own.
+REVISION ?= a0
+ifeq ($(REVISION),b0)
+HANDOFF_LAYOUT  := $(B0)/6_b0
+HANDOFF         := $(B0)/handoff
+HANDOFF_SDC_DIR := $(B0_SRC)/constraints
+HANDOFF_LOG     := $(LOGS)/handoff_b0
+else
+HANDOFF_LAYOUT  := $(RESULTS)/6_final
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_SDC_DIR := constraints
+HANDOFF_LOG     := $(LOGS)/handoff
+endif
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func scan_shift
+HANDOFF_INPUTS   = $(addprefix $(HANDOFF_LAYOUT),.odb .def .gds _slow.spef _fast.spef) \
+                   $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/scan_shift.sdc
+HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _pg.v \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_SETTINGS = HANDOFF_DB=$(abspath $(HANDOFF_LAYOUT)).odb HANDOFF_DIR=$(abspath $(HANDOFF)) \
+                   HANDOFF_SDC_FUNC=$(abspath $(HANDOFF_SDC_DIR))/func.sdc \
+                   HANDOFF_SDC_SCAN=$(abspath $(HANDOFF_SDC_DIR))/scan_shift.sdc NUM_THREADS=$(CHECK_THREADS)
 
 # $(1) log, $(2) settings of the session
-handoff_session = $(2) HANDOFF_DB=$(abspath $(FINAL_DB)) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-    NUM_THREADS=$(CHECK_THREADS) $(PNR_CMD) flow/handoff.tcl > $(1) 2>&1 || \
+handoff_session = $(2) $(HANDOFF_SETTINGS) $(PNR_CMD) flow/handoff.tcl > $(1) 2>&1 || \
     { tail -20 $(1); echo "handoff: FAIL, log in $(1)"; exit 1; }
 
-handoff: $(SRAM_LIB)
+# Each view is read once as the top would read it, one check a session: the abstract against the DEF, each
+# timing model as a macro in a wrapper, each SPEF on the netlist, the netlist with supplies, and each mode's SDC
+# on the netlist. A session that stops before it writes its line leaves a line that says so.
+# $(1) folder of the views, $(2) stem of the logs
+HANDOFF_CHECKS = abstract:: $(foreach corner,$(HANDOFF_CORNERS),model:$(corner): parasitics:$(corner):) \
+                 supplies:: $(foreach mode,$(HANDOFF_MODES),sdc::$(mode))
+readback = report=$(abspath $(1))/readback.txt; mkdir -p $(1)/readback; failed=0; checks=0; \
+    { echo "Views in $(abspath $(1)), read against $(abspath $(HANDOFF_LAYOUT)).def."; \
+      echo "Not read: $(DESIGN).gds, a copy of the merged GDS."; } > $$report; \
+    for check in $(HANDOFF_CHECKS); do \
+        view=$${check%%:*}; corner=$$(echo $$check | cut -d: -f2); mode=$$(echo $$check | cut -d: -f3); \
+        log=$(2)_$$view$${corner:+_$$corner}$${mode:+_$$mode}.log; \
+        lines=$$(grep -cE '^[^ ].*: (PASS|FAIL)' $$report); checks=$$((checks + 1)); \
+        CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_VIEWS=$(abspath $(1)) \
+        CHECK_REPORT=$$report CHECK_WORK=$(abspath $(1))/readback CHECK_DEF=$(abspath $(HANDOFF_LAYOUT)).def \
+        NUM_THREADS=$(CHECK_THREADS) $(PNR_CMD) flow/handoff_check.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+        if [ $$(grep -cE '^[^ ].*: (PASS|FAIL)' $$report) -eq $$lines ]; then \
+            echo "$$view $$corner$$mode: FAIL, not read, the session stopped, log in $$log" >> $$report; \
+        fi; \
+    done; \
+    if [ $$failed -gt 0 ]; then echo "READBACK FAIL: $$failed of $$checks checks" >> $$report; \
+    else echo "READBACK PASS: $$checks checks" >> $$report; fi; \
+    cat $$report; \
+    test $$failed -eq 0
+
+handoff: $(SRAM_LIB) $(SRAM_LEF)
 	@$(call require,handoff,$(HANDOFF_INPUTS))
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF) $(LOGS)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(FINAL_SPEF)_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
-	cp $(FINAL_SPEF)_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
-	@for corner in slow fast; do \
-	    $(call handoff_session,$(LOGS)/handoff_model_$$corner.log,HANDOFF_VIEW=model HANDOFF_CORNER=$$corner \
-	        HANDOFF_SPEF=$(abspath $(FINAL_SPEF))_$$corner.spef); \
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_LAYOUT)_slow.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(HANDOFF_LAYOUT)_fast.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	@$(call handoff_session,$(HANDOFF_LOG)_layout.log,HANDOFF_VIEW=layout)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_session,$(HANDOFF_LOG)_model_$$corner.log,HANDOFF_VIEW=model HANDOFF_CORNER=$$corner); \
 	done
-	@for mode in func scan_shift; do \
-	    $(call handoff_session,$(LOGS)/handoff_sdc_$$mode.log,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode \
-	        HANDOFF_CORNER=slow HANDOFF_SPEF=$(abspath $(FINAL_SPEF))_slow.spef); \
+	@for mode in $(HANDOFF_MODES); do \
+	    $(call handoff_session,$(HANDOFF_LOG)_sdc_$$mode.log,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode); \
 	done
 	@$(call require,handoff,$(HANDOFF_VIEWS))
 	@ls -l $(HANDOFF_VIEWS)
+	@$(call readback,$(HANDOFF),$(HANDOFF_LOG)_check)
+
+# The read-back seen to fail: a copy of the views with one pin taken out of the abstract, one net out of the slow
+# SPEF and one port renamed in the functional SDC. It passes when exactly the checks that read those files fail.
+HANDOFF_BAD        := $(HANDOFF)/bad
+HANDOFF_BAD_CHECKS := abstract model_slow model_typical model_fast parasitics_slow sdc_func
+
+handoff-bad: $(SRAM_LIB) $(SRAM_LEF)
+	@$(call require,handoff-bad,$(HANDOFF_VIEWS))
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s ../$$view $(HANDOFF_BAD)/$$view; done
+	@rm $(HANDOFF_BAD)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN)_slow.spef $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	awk '/^  PIN s_bin_tvalid$$/ { skip = 1 } !skip { print } /^  END s_bin_tvalid$$/ { skip = 0 }' \
+	    $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	    $(HANDOFF)/$(DESIGN)_slow.spef > $(HANDOFF_BAD)/$(DESIGN)_slow.spef
+	sed '0,/get_ports {m_strain_tready}/s//get_ports {m_strain_tready_n}/' \
+	    $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	@if ( $(call readback,$(HANDOFF_BAD),$(HANDOFF_LOG)_bad) ) > /dev/null; then \
+	    echo "handoff-bad: FAIL, the read-back passed on the bad views"; exit 1; fi
+	@cat $(HANDOFF_BAD)/readback.txt
+	@failed=$$(grep -E '^[^ ].*: FAIL' $(HANDOFF_BAD)/readback.txt | cut -d: -f1 | tr ' ' _ | sort | tr '\n' ' '); \
+	expected=$$(echo $(HANDOFF_BAD_CHECKS) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	if [ "$$failed" != "$$expected" ]; then \
+	    echo "handoff-bad: FAIL, failed checks: $$failed, expected: $$expected"; exit 1; fi; \
+	echo "handoff-bad: the read-back failed exactly $$expected"
+
+# TIMING AGAINST SIGN-OFF
+# One session for each corner and mode on the final database and the flow's SPEF of that corner, set beside the
+# timing reports of the sign-off run in SIGNOFF_OUT. A pair of figures may differ by 2% of the core period. A
+# session that stops leaves no table, which fails the comparison.
+SIGNOFF_OUT      ?= build/signoff/$(DESIGN)
+TIMING_COMPARE   ?= $(BUILD)/timing_compare
+# 2% of each mode's clock period (9.615 ns in func, 40 ns in scan_shift)
+TIMING_TOLERANCE := func=0.192 scan_shift=0.8
+SIGNOFF_CORNERS  := slow=ss_100C_1v60 fast=ff_n40C_1v95
+KIT_SRAM_LIB     := $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+timing-compare:
+	@$(call require,timing-compare,$(FINAL_DB) $(FINAL_SPEF)_slow.spef $(FINAL_SPEF)_fast.spef)
+	@rm -rf $(TIMING_COMPARE); mkdir -p $(TIMING_COMPARE)
+	@for corner in slow fast; do for mode in func scan_shift; do \
+	    log=$(TIMING_COMPARE)/$${mode}_$$corner.log; \
+	    TIMING_DB=$(abspath $(FINAL_DB)) TIMING_SPEF=$(abspath $(FINAL_SPEF))_$$corner.spef TIMING_CORNER=$$corner \
+	    TIMING_MODE=$$mode TIMING_SRAM_LIB=$(KIT_SRAM_LIB) TIMING_HOOK=$(PNR_TIMING_HOOK) TIMING_OUT=$(abspath $(TIMING_COMPARE))/$${mode}_$$corner.tsv \
+	    NUM_THREADS=$(CHECK_THREADS) $(PNR_CMD) flow/timing_session.tcl > $$log 2>&1 || \
+	        { grep -m1 -i error $$log; echo "timing-compare: the $$corner $$mode session stopped, log in $$log"; }; \
+	done; done
+	@python3 flow/timing_compare.py --signoff $(SIGNOFF_OUT) --flow $(TIMING_COMPARE) \
+	    $(addprefix --corner ,$(SIGNOFF_CORNERS)) --mode func --mode scan_shift $(addprefix --tolerance ,$(TIMING_TOLERANCE)) \
+	    --report $(TIMING_COMPARE)/timing_compare.txt
 
 # ROUTE CHECK
 # Unrouted nets fail, and so do router violations and negative slack unless the pending list carries them.
@@ -364,19 +591,30 @@ check-route: final
 	python3 flow/check_route.py --summary $(REPORTS)/6_final.txt --pending signoff/pending --design $(DESIGN)
 
 # SIGN-OFF RUN
-# The whole sign-off command and the design's own scripts, on the routed A0 and the B0 ECO. Every script runs
-# even when one before it fails, and the target fails if any did.
-SIGNOFF_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv b0-bench b0-eco b0-equiv
+# The whole sign-off command and the design's own scripts, on the routed A0 and on the B0 ECO of it, then the
+# hand-off views of both. Every script runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes --release and --record to both sign-off runs.
+SIGNOFF_FLAGS  ?=
+A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv rc-compare area-growth
+B0_SCRIPTS      = b0-eco b0-equiv b0-checks b0-reseed b0-xor
 
 signoff: final
 	@failed=""; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed sign-off"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	for target in $(A0_SCRIPTS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory timing-compare || failed="$$failed timing-compare"; \
+	for target in $(B0_SCRIPTS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	$(SIGNOFF) run signoff/paarl_se_b0.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off-b0"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff REVISION=b0 || failed="$$failed handoff-b0"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every script and both sign-off runs passed"
 
 # CONTINUOUS INTEGRATION
-# The netlist checks run on the routed database that check-route has just built.
-ci: model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim
+# The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
+# incremental routing and its equivalence proof.
+ci: model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
+    check-final clock-report b0-eco b0-equiv
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.

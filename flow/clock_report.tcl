@@ -3,6 +3,12 @@ set mode $::env(CLOCK_MODE)
 set table $::env(CLOCK_TABLE)
 set_thread_count $::env(NUM_THREADS)
 
+# TIMER SETTINGS
+# The tool layer names a file of settings under which this tool's timer reads as sign-off's does.
+if {$::env(PNR_TIMING_HOOK) ne ""} {
+    source $::env(PNR_TIMING_HOOK)
+}
+
 # ONE CORNER
 # Only this corner's libraries are read, because with several corners in one session the timer mixes their clock
 # latencies. The SRAM view is typical only and serves both corners, derated by the SDC.

@@ -209,8 +209,10 @@ foreach term [$clock_net getITerms] {
 # TREE
 # The builder balances every branch below the taps, clock gates included, and pads the trunk where a tile is
 # early. Building on the tap nets alone would leave each gate's branch unbalanced against the rest. Gates are not
-# copied, because the metal-only revision joins spare flops to the tracker's own gated leaf.
-clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -max_slew 0.13 -max_skew 0.15 -no_gate_clones
+# copied, because the metal-only revision joins spare flops to the tracker's own gated leaf. Leaves aim at 0.2 ns
+# of slew at the registers at ss: aims of 0.13, 0.2 and 0.3 ns built 3,078, 1,966 and 1,641 tree cells, and 0.3 ns
+# gave 196 ps at tt, over sign-off's 150 ps.
+clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -max_slew 0.2 -max_skew 0.15 -no_gate_clones
 
 # SRAM TAPS
 # Each lane's three macros hang on a tap fed straight from the trunk node in its channel, with a small tree of

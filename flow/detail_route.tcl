@@ -19,6 +19,17 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route -output_drc $reports/5_2_route_drc.rpt {*}$route_options
 }
+
+# REPAIR ON EXTRACTED WIRES
+# The global-route estimate leaves a few long paths a little short on extraction (the core reset's recovery path
+# into the egress FIFO read -0.106 ns), so setup at the slow corner is repaired once more on the routed wires, and
+# the router follows each round. Hold is left to the margins of the earlier stages, because this session's fast
+# corner would read the slow rules.
+repair_routed_timing -setup_margin 0.1 -skip_hold -repair_args {-skip_cell_moves} \
+    -extract_args [list -ext_model_file $::env(RCX_SLOW) -exact] -route_args $route_options
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 check_antennas -report_file $reports/5_2_antennas.txt
 detailed_route -check_only -output_drc $reports/5_2_route_drc_check.rpt
 

@@ -111,8 +111,9 @@ dict for {lane macros} $sram_columns {
 
 # SPINE AND EDGE STRIPS
 # Beside the macro columns the spine carries the buses between the channels and holds the ingress and egress
-# registers and the output FIFO. There, and in the edge strips, which are dead ends like the gaps, global
-# placement holds cells to 40%, so that the crossing nets keep their tracks.
+# registers and the output FIFO. Global placement holds the edge strips, which are dead ends like the gaps, to 40%
+# and the spine to 50%, so that the crossing nets keep their tracks. At 40% the spine ended near 46% while the lane
+# tiles stood at 64%, so it now takes a share of the lanes' logic beside it.
 set spine_bottom 0
 set spine_top 1e12
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
@@ -145,9 +146,9 @@ foreach box [lrange $density_limits 0 3] {
 }
 
 set spine_limits {}
-foreach box $density_limits {
+foreach box $density_limits index [lsearch -all $density_limits *] {
     set limit [odb::dbBlockage_create $block {*}$box]
-    $limit setMaxDensity 40
+    $limit setMaxDensity [expr {$index < 4 ? 40 : 50}]
     lappend spine_limits $limit
 }
 
@@ -159,6 +160,16 @@ foreach box $gap_mouths {
     $limit setMaxDensity 30
     lappend spine_limits $limit
 }
+
+# The hub under the notch holds little hub logic and fills with lane 3's, which left it the densest tile once the
+# tree and repair were in (65.4% in run 19). Global placement holds it to 97%, and lane 3's channel takes the rest.
+set hub_limit [odb::dbBlockage_create $block [ord::microns_to_dbu $notch_x] 0 [ord::microns_to_dbu $die_width] \
+    [ord::microns_to_dbu $notch_y]]
+$hub_limit setMaxDensity 97
+lappend spine_limits $hub_limit
+
+# Repair gives the slack beyond its aim back for area.
+set_opt_config -spend_slack 1
 
 # GLOBAL PLACEMENT
 # The target density sits between the block's 55% and the 65% bar for a tile, so the placer spreads the lanes over

@@ -59,12 +59,21 @@ puts "global routing before repair: $overflow tracks of overflow, $short edges a
 
 # REPAIR ON GLOBAL ROUTES
 # Routed wires are longer than the placement's estimate, so the design is repaired again on them, and the
-# routes of what changed are updated. The setup margin covers the difference between these estimates and
-# sign-off's extraction, which read 0.13 ns worse on the first routed layout.
+# routes of what changed are updated.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.15
-repair_timing -hold -hold_margin 0.05
+# Setup repair on the global routes changes the cells of failing paths alone. By default the tool sizes every cell
+# together before routing, which upsized 9,456 cells, most of them on paths that met, on a route that started 0.16 ns
+# clear. At placement and after the tree, where hundreds of ends fail, the default is kept: with -few_cells both
+# stages left over 1 ns of setup unrepaired.
+repair_timing -setup -setup_margin 0.05 -few_cells
+repair_timing -hold -hold_margin 0.1
+
+# AREA RECOVERY
+# The estimates now agree with extraction, so the slack above 0.1 ns that the repairs of earlier stages left is
+# given back for area. In a trial on the global routes this took 25,000 um2 off the layout, about a point of
+# density in each tile.
+repair_timing -recover_power 100 -setup_margin 0.1
 detailed_placement
 global_route -end_incremental
 
@@ -82,6 +91,100 @@ check_antennas -report_file $reports/5_1_antennas.txt
 # so the design rules are repaired once more before detailed routing.
 global_route -start_incremental
 repair_design
+
+# CLOCK PADS
+# The pads were aimed on the placement estimate, and the routed trees came out up to 0.2 ns away from it, so the
+# pads are sized again on the global routes: each lane's SRAM pads for the middle of its three leads at 0.55 ns, and
+# cfg_clk's pads for its mean at the hub registers on core_clk's. Figures are read as the clock report reads them,
+# the mean of early and late arrival at the slow corner, which under the SDC's 5% derates is 0.952 of the late
+# arrival that this session reads. The SRAM aim lies 0.05 ns above the window's middle, because extraction read the
+# leads 0.02 to 0.08 ns below these figures, most at the third macro of a lane (runs 25 and 26).
+estimate_parasitics -global_routing
+set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set lead_scale [expr {(1.0 + 0.95 / 1.05) / 2}]
+
+proc mean_late {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+set register_pins {}
+set hub_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend register_pins $pin
+    if {[string match u_hub.* [$inst getName]]} {
+        lappend hub_pins $pin
+    }
+}
+set cfg_pins [all_registers -clock cfg_clk -edge_triggered -clock_pins]
+set register_late [mean_late $register_pins]
+
+proc lane_leads {lane} {
+    global block sram_master register_late lead_scale
+    set leads {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] getName] ne $sram_master || ![string match "gen_lane\\\[$lane\\\]*" $name]} continue
+        set pin [get_pins [$inst getName]/clk0]
+        lappend leads [expr {$lead_scale * ($register_late - [get_property $pin arrival_max_rise])}]
+    }
+    return $leads
+}
+
+proc lead_error {lane} {
+    set leads [lane_leads $lane]
+    expr {abs(([tcl::mathfunc::max {*}$leads] + [tcl::mathfunc::min {*}$leads]) / 2 - 0.55)}
+}
+
+proc hub_difference {} {
+    global cfg_pins hub_pins lead_scale
+    expr {$lead_scale * ([mean_late $cfg_pins] - [mean_late $hub_pins])}
+}
+
+# Each pad in turn takes the tree cell that brings the error down most, for up to three passes.
+proc size_pads {prefix error_command} {
+    global block tree_cells
+    set pads [lmap inst [$block getInsts] { expr {[string match ${prefix}* [$inst getName]] ? $inst : [continue]} }]
+    for {set pass 0} {$pass < 3 && [{*}$error_command] > 0.02} {incr pass} {
+        foreach pad $pads {
+            set best [[$pad getMaster] getName]
+            set best_error [{*}$error_command]
+            foreach cell $tree_cells {
+                replace_cell [$pad getName] $cell
+                set error [{*}$error_command]
+                if {$error < $best_error - 1e-4} {
+                    set best $cell
+                    set best_error $error
+                }
+            }
+            replace_cell [$pad getName] $best
+        }
+    }
+    llength $pads
+}
+
+proc format_list {values} {
+    join [lmap value $values { format %.3f $value }] " "
+}
+
+set aim_report [open $reports/5_1_clock_pads.txt w]
+foreach lane {0 1 2 3} {
+    set before [lane_leads $lane]
+    set pads [size_pads clk_sram${lane}_pad [list lead_error $lane]]
+    puts $aim_report [format "sram lane %d  pads %d  leads before %s  after %s ns" $lane $pads [format_list $before] \
+        [format_list [lane_leads $lane]]]
+}
+set before [hub_difference]
+set pads [size_pads clk_cfg_pad {apply {{} { expr {abs([hub_difference])} }}}]
+puts $aim_report [format "cfg_clk  pads %d  cfg_clk - core_clk at the hub before %.3f  after %.3f ns" $pads $before \
+    [hub_difference]]
+close $aim_report
+
 detailed_placement
 source $::env(FLOW_DIR)/tracker_spares.tcl
 set spare_report [open $reports/5_1_tracker_spares.txt w]
@@ -93,7 +196,11 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_fi
 # Detailed routing runs in a session of its own, and the flow starts it only if the router finds no gcell edge
 # short of tracks. An edge over its cut capacity that still has free tracks is listed here but does not stop it.
 lassign [judge_congestion $reports/5_1_congestion_final.rpt 5_1_final] overflow short
-estimate_parasitics -global_routing
+
+# ESTIMATES
+# Both estimates of the routed netlist are kept, so that make rc-compare can hold them against extraction.
+estimate_parasitics -placement -spef_file $results/5_1_placement_estimate.spef
+estimate_parasitics -global_routing -spef_file $results/5_1_route_estimate.spef
 report_timing_to $reports/5_1_grt_timing.txt
 write_guides $results/5_1_grt.guide
 write_db $results/5_1_grt.odb

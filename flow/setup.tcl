@@ -5,6 +5,12 @@ file mkdir $reports
 
 set_thread_count $::env(NUM_THREADS)
 
+# TIMER SETTINGS
+# The tool layer names a file of settings under which this tool's timer reads as sign-off's does.
+if {$::env(PNR_TIMING_HOOK) ne ""} {
+    source $::env(PNR_TIMING_HOOK)
+}
+
 # CORNERS
 # The SRAM has a typical view only, which serves both corners; the SDC derates it. Reading it twice warns that
 # the library name repeats, and both corners still get it.
@@ -44,50 +50,16 @@ if {[llength [$block getTrackGrids]] > 0} {
 }
 
 # WIRE RC
-# Per-um figures come from the kit's extraction rules (max for slow, min for fast), so that estimates before
-# routing use the sign-off parasitics. Capacitance is that of a minimum wire with neighbours at one pitch on both
-# sides.
-proc rule_table {file level kind} {
-    set lines [split [read [set channel [open $file]]] "\n"]
-    close $channel
-    set start [lsearch -exact $lines "Metal $level $kind 0"]
-    set rows {}
-    foreach line [lrange $lines [expr {$start + 2}] end] {
-        if {[string match "END*" $line] || [string match "Metal*" $line]} break
-        if {[llength $line] == 4} { lappend rows $line }
-    }
-    return $rows
-}
-
-proc coupled_capacitance {rows spacing} {
-    set previous [lindex $rows 0]
-    foreach row $rows {
-        if {[lindex $row 0] >= $spacing} {
-            lassign $previous d0 cc0 fringe0
-            lassign $row d1 cc1 fringe1
-            set share [expr {$d1 > $d0 ? ($spacing - $d0) / ($d1 - $d0) : 0.0}]
-            set cc [expr {$cc0 + $share * ($cc1 - $cc0)}]
-            set fringe [expr {$fringe0 + $share * ($fringe1 - $fringe0)}]
-            return [expr {2 * $cc + $fringe}]
-        }
-        set previous $row
-    }
-    return [expr {2 * [lindex $row 1] + [lindex $row 2]}]
-}
-
+# Estimates at every stage forecast extraction from the kit's rules, as the extraction itself does, with the via
+# resistances that sign-off's extraction applies. Fixed figures per layer read short nets 2.4 times too heavy on
+# global routes, and their repair grew the lane tiles by six points (runs/ record of the tile density). There is one
+# rules file for a session, so the fast corner's estimates take the max rules too, and are slower than its
+# extraction: hold at fast is judged again on extracted wires.
 set tech [[ord::get_db] getTech]
-foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
-    foreach layer {met1 met2 met3 met4 met5} {
-        set tech_layer [$tech findLayer $layer]
-        set level [$tech_layer getRoutingLevel]
-        set spacing [expr {[ord::dbu_to_microns [$tech_layer getPitch]] - [ord::dbu_to_microns [$tech_layer getWidth]]}]
-        set resistance [lindex [lindex [rule_table $rules $level RESOVER] 0] 3]
-        set capacitance [coupled_capacitance [rule_table $rules $level OVER] $spacing]
-        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
-    }
-    set_wire_rc -corner $corner -signal -layer met2
-    set_wire_rc -corner $corner -clock -layer met4
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
 }
+set_extraction_rules_file $::env(RCX_SLOW)
 
 # SCAN TWINS
 # Every flop has a mux-D scan twin of the same size and pins plus SCD and SCE (dfxtp to sdfxtp, edfxtp to sedfxtp).
