@@ -685,25 +685,42 @@ join_chain $saturated $done
 # STATUS READ
 # Bit 4 reads 0 for every address in A0, so its read data register keeps its D input and gains a mux: a STATUS
 # read (the address decode of bit 3's status term, with the read-accept term of the address port) takes the flag.
+# Synthesis builds that term as a NAND2 of the framing bit and the decode, or folds it into an AND-OR gate (a221oi
+# and the like), where the decode is the other input of the framing bit's AND pair (B1 with B2).
 set framing [pin_net [find_register "u_hub.u_status.status_framing*"] Q]
+set bit3 [pin_net [find_register "u_hub.u_regfile.s_axil_rdata\\\[3\\\]*"] D]
 set decode ""
 foreach term [gate_sinks $framing] {
     set gate [$term getInst]
-    if {[master_kind $gate] ne "nand2" || ![fans_into [output_net $gate] [pin_net [find_register "u_hub.u_regfile.s_axil_rdata\\\[3\\\]*"] D] 6]} continue
-    foreach other {A B} {
-        if {[pin_net $gate $other] ne [$term getNet]} {
-            set decode [pin_net $gate $other]
-        }
+    set pin [[$term getMTerm] getName]
+    set kind [master_kind $gate]
+    if {$kind in {nand2 and2}} {
+        set partners [lsearch -all -inline -not -exact {A B} $pin]
+    } elseif {[regexp {^a[1-4]+\d*o?i?$} $kind] && [regexp {^([A-D])(\d)$} $pin -> group]} {
+        set partners [lsearch -all -inline -not -exact [lmap input [$gate getITerms] {
+            set name [[$input getMTerm] getName]
+            expr {[string match ${group}? $name] ? $name : [continue]}
+        }] $pin]
+    } else {
+        continue
     }
+    if {[llength $partners] != 1 || ![fans_into [output_net $gate] $bit3 6]} continue
+    set decode [pin_net $gate [lindex $partners 0]]
 }
 if {$decode eq ""} {
     error "no status decode term found in the read path of STATUS bit 3"
 }
+# The read-accept term is a NOR2 on the window address bit, or its complement, an OR2, which a spare inverter turns
+# back.
 set window_bit [source_net [[$block findBTerm "s_axil_araddr\[15\]"] getNet]]
 set accept ""
-foreach term [gate_sinks $window_bit] {
-    if {[master_kind [$term getInst]] eq "nor2"} {
-        set accept [output_net [$term getInst]]
+set accept_inverted 0
+foreach kind {or2 nor2} {
+    foreach term [gate_sinks $window_bit] {
+        if {[master_kind [$term getInst]] eq $kind} {
+            set accept [output_net [$term getInst]]
+            set accept_inverted [expr {$kind eq "or2"}]
+        }
     }
 }
 if {$accept eq ""} {
@@ -711,11 +728,19 @@ if {$accept eq ""} {
 }
 set read_bit [find_register "u_hub.u_regfile.s_axil_rdata\\\[4\\\]*"]
 set island [nearest_island [centre $read_bit]]
-puts $report "status read through $island, decode [$decode getName], accept [$accept getName]"
+puts $report "status read through $island, decode [$decode getName], accept [$accept getName]\
+    [expr {$accept_inverted ? "(inverted)" : ""}]"
 set status_read [take_spare $island nand2_2]
 set read_mux [take_spare $island mux2_2]
 connect $status_read A [drive_copy $decode [centre $status_read] b0_status_decode]
-connect $status_read B [drive_copy $accept [centre $status_read] b0_read_accept]
+if {$accept_inverted} {
+    set accept_inverter [take_spare $island inv_2]
+    connect $accept_inverter A [drive_copy $accept [centre $accept_inverter] b0_read_accept_n]
+    connect $accept_inverter Y [new_net b0_read_accept]
+    connect $status_read B [output_net $accept_inverter]
+} else {
+    connect $status_read B [drive_copy $accept [centre $status_read] b0_read_accept]
+}
 connect $status_read Y [new_net b0_status_read_n]
 connect $read_mux S [output_net $status_read]
 connect $read_mux A1 [pin_net $read_bit D]
