@@ -61,3 +61,29 @@ Each of the project's own checks was run once on a bad input.
    * - B0 equivalence (``make b0-equiv``)
      - the ECO netlist with lane 0's mux inputs swapped
      - exit 2, 598 registers without a partner
+   * - base-layer XOR (``make b0-xor``, ``make b0-xor-bad``)
+     - copies of run 11's GDS with one ``nand2_1`` moved by a site and with a li1 square added; the kit's map alone
+       as the layer table
+     - B0 XOR FAIL on 15 rows (diffusion, poly, licon, li1 and labels) and on ``li1.drawing`` alone; "not in the
+       layer table" before any GDS was read (record 13)
+   * - B0 ECO checks (``flow/b0_checks.tcl``, in ``make b0-eco``)
+     - a li1 jog, an mcon via off every pin and a moved spare added to run 11's database; the ECO started on the
+       placed database
+     - all three named; ``B0 ECO FAIL`` and exit 1
+   * - spare-cell check, B0 mode (``make b0-spares``)
+     - an early B0 whose lane 1 hold-off flop was on a leaf that was not its nearest
+     - FAIL on that flop
+   * - B0 scan shift (``make b0-scan-sim``)
+     - B0's netlist with A0's chain lengths
+     - SCAN SHIFT FAIL on chains 0 to 4
+   * - reseed reserve (``make b0-reseed``)
+     - A0's layout timed with A0's own constraints, which hold the 1.5 ns back, in place of B0's
+     - slack 0.287 to 1.715 ns, under the 1.5 ns bar, so the check fails (run 27)
+   * - hand-off read-back (``make handoff-bad``)
+     - a LEF without ``s_bin_tvalid``, a slow SPEF without one net, a ``func`` SDC with a renamed port
+     - the abstract check, the three model checks, the slow SPEF check and the ``func`` SDC check fail (record 14)
+   * - timing comparison (``make timing-compare``)
+     - the slow session on the fast SPEF and the fast one on the slow SPEF; a sign-off slack edited; a sign-off table
+       row edited; a table cut short
+     - 22 pairs over the tolerance; "matches no row of the timing table"; "differs from its rows"; "no end record"
+       (record 09)
