@@ -360,8 +360,9 @@ if {$view eq "abstract"} {
         [join $figures {, }]"
 
 # PARASITICS ON THE NETLIST
-# Every net with a load must take its parasitics from the SPEF. An output pin without a net, or with a net that
-# nothing else joins, is unused (the SUM of a full adder, a spare cell, the SRAM's second port) and has no wire.
+# Every net with a load must take its parasitics from the SPEF. An output pin or input port without a net, or with a
+# net that nothing else joins, is unused (the SUM of a full adder, a spare cell, the SRAM's second port, the address
+# and data bits that no register reads) and has no wire.
 } elseif {$view eq "parasitics"} {
     set corner $::env(CHECK_CORNER)
     read_cells [dict get $libraries $corner]
@@ -381,6 +382,9 @@ if {$view eq "abstract"} {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} continue
         set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
         if {$pin eq ""} {
             lappend faults "driver $name is not in the netlist"
             continue
