@@ -94,7 +94,8 @@ layout is the same, line for line, as before the B0 mode was added.
 Results
 -------
 
-The figures are from the run 11 layout, with the B0 constraints of the working tree.
+The figures are from run 28, the release run of commit fb8817d, in which ``make signoff`` rebuilt A0 and ran the ECO
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -102,119 +103,42 @@ The figures are from the run 11 layout, with the B0 constraints of the working t
    * - ECO figure
      - value
    * - spare cells used
-     - 24 of 3,420 (4 ``sdfxtp_1``, 1 ``sdfrtp_1``, 5 ``mux2_2``, 6 ``buf_4``, 3 ``nand2_2``, 2 ``nand2_4``, 2
-       ``nor2_2``, 1 ``inv_2``)
+     - 27 of 3,420: 4 ``sdfxtp_1``, 1 ``sdfrtp_1``, 5 ``mux2_2``, 9 ``buf_4``, 3 ``nand2_2``, 2 ``nand2_4``, 2
+       ``nor2_2`` and 1 ``inv_2`` (for the read-accept term)
    * - nets touched
-     - 73
-   * - antenna violations after routing
-     - 0 (the router's cure put 9 metal bridges over 13 nets and no diode)
-   * - router violations, unrouted nets
-     - 0, 0
+     - 78
+   * - antenna violations, router violations, unrouted nets
+     - 0, 0, 0
    * - li1 shapes added or removed outside pins
-     - 0 of 498,982
+     - 0 of 460,042
    * - instances added, removed, moved or resized
-     - 0 of 317,884
-   * - run time of ``make b0-eco``
-     - about 70 s with the GDS and the picture
+     - 0 of 319,133
 
-Timing is read in the ECO's own session, with both corners loaded and the extracted parasitics of each revision.
-Worst setup slack at ss of the paths through the reseed select:
+``make b0-reseed`` times the tracker's registers behind the reseed select at ss, one corner per session, with the
+extracted SPEF of each revision and the B0 constraints, which hold nothing back. Worst setup slack in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - lane
-     - A0 (ns)
-     - B0 (ns)
+     - A0, slope / step / discontinuity
+     - B0, slope / step / discontinuity
    * - 0
-     - 1.539
-     - 0.604
+     - 1.859 / 2.293 / 3.154
+     - 1.514 / 1.473 / 2.051
    * - 1
-     - 2.132
-     - 1.379
+     - 1.787 / 1.962 / 3.142
+     - 1.626 / 1.618 / 2.183
    * - 2
-     - 2.030
-     - 1.306
+     - 1.857 / 2.317 / 2.998
+     - 1.490 / 1.500 / 2.214
    * - 3
-     - 2.051
-     - 1.293
+     - 1.959 / 2.238 / 3.215
+     - 1.907 / 1.430 / 2.370
 
-The mux costs 0.72 to 0.94 ns, inside the 1.5 ns held back, with lane 0 the dearest. The flag's D has 3.375 ns of
-slack and the read mux 11.585 ns. The session reads the design's worst setup slack as 0.410 ns and its worst hold
-slack as -0.078 ns (``u_hub.u_regfile.write_data[18]``, on ``cfg_clk``), and A0 reads the same in the same session.
-That hold figure follows the 0.1 ns source latency window that the working tree's constraints put on ``cfg_clk``.
-Without the window, a session at the fast corner alone reads 0.094 ns in both revisions, and sign-off reads 0.084 ns
-with it (below), so the flow's own sessions do not yet time as sign-off does.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - command
-     - result
-   * - bench on the B0 RTL
-     - ``make b0-bench``
-     - lock, design and bench pass (16 of 16 bench items), the ``holdoff`` run checks 1,400 strain beats and
-       ``saturation`` 9,040
-   * - equivalence of the ECO netlist with the B0 RTL
-     - ``make b0-equiv``
-     - equivalent, exit 0, proof 153 s on 4 threads
-   * - scan shift through all six chains
-     - ``make b0-scan-sim``
-     - ``SCAN SHIFT PASS``, chains of 5,789, 5,753, 5,753, 5,800, 1,389 and 227 flops, 375 unused spare flops outside
-       the chains
-   * - reset state
-     - ``make b0-reset-sim``
-     - ``RESET STATE PASS`` on the B0 RTL and on the B0 netlist, 74 edges checked in each
-   * - spare cells
-     - ``make b0-spares``
-     - ``CHECK SPARES PASS``, 3,396 spares left, none moved, the five used flops each on their nearest leaf
-   * - clock report
-     - ``make b0-clock-report``
-     - fails on the SRAM clock lead at ss (largest 0.715 ns against 0.7 ns, 4 of 12 pins), the same figures as A0
-       (``sram-clock-lead`` in the pending list); 24,484 core clock register pins, 5 more than A0
-   * - sign-off ``frozen``
-     - ``signoff run signoff/paarl_se_b0.toml --only frozen``
-     - pass, 8 of 8 items against the run 11 DEF: no cell added, removed, resized or moved, base layers, ports, pins
-       and outline unchanged, the clock tree changed only by the 5 listed flops, 196 nets rerouted
-   * - sign-off ``placement``
-     - ``--only placement``
-     - pass, 4 of 4 items
-   * - sign-off ``antenna``
-     - ``--only antenna``
-     - pass, no net breaks an antenna rule
-   * - sign-off ``routing``
-     - ``--only routing``
-     - pass, 6 of 6 items, 0 of 146,590 signal nets open, no short or rule violation
-   * - sign-off ``macros`` and ``grid``
-     - ``--only macros,grid``
-     - pass, 7 of 7 items each
-   * - sign-off ``slack`` and ``electrical``
-     - ``--only slack,electrical``
-     - pass, 48 of 48 and 19 of 19 items: setup 0.468 ns at ss and hold 0.084 ns at ff in ``func`` (A0 0.472 ns
-       and 0.084 ns in run 11), hold 0.084 ns in ``scan_shift``
-   * - sign-off ``power`` and ``ir``
-     - ``--only power,ir``
-     - pass, 334.5 mW on the workload at tt (A0 334.5 mW), static drop 6.37 mV (0.354%) on VDD as in A0
-   * - sign-off ``structure`` and ``crossings``
-     - ``--only structure,crossings,equiv``
-     - pass, 7 of 7 and 5 of 5 items
-   * - sign-off ``equiv``
-     - the same run
-     - error after 2,511 s: 73 of 24,711 registers undecided, all of them gauge product bits of the four lanes,
-       which the ECO does not touch. The check compares the layout with ``files.synth``, here the equivalence
-       script's fresh synthesis of the B0 RTL, whose gauge multipliers are built otherwise than in A0's synthesis.
-   * - sign-off ``rtl``
-     - ``--only rtl``
-     - pass, 7 of 7 items: 23,855 of 24,711 registers' next states proved equal to the B0 RTL (A0 23,764 of 24,706),
-       the gauge products among the rest, and no difference in 64 random runs of 20,000 cycles
-   * - sign-off ``drc`` and ``lvs``
-     - ``--only drc``, ``--only lvs``
-     - pass, no marker from the kit's 236 rules with density, and 10 of 10 LVS items
-   * - the rest of sign-off's timing
-     - ``--only corners,parasitics,clocks,sdc,constrained,exceptions``
-     - all pass but ``sdc``, which fails one item: the source latency window that the working tree's constraints
-       put on ``cfg_clk`` replaces the measured latency of a generated clock
+A0 keeps at least 1.787 ns, more than the 1.5 ns that its constraints hold back, and the mux costs up to 0.84 ns.
+The project's checks on B0 and the whole sign-off run of ``signoff/paarl_se_b0.toml`` are in the README and in the
+run records (runs 28, records 15 and 16).
 
 Checks seen to fail
 -------------------
@@ -244,18 +168,7 @@ Checks seen to fail
 Open
 ----
 
-* The B0 sign-off has run check by check, not as one whole run. Coverage, mutants, gate simulation and size have
-  not run on B0.
-* Sign-off's ``sdc`` check fails on the ``cfg_clk`` source latency of the constraints that B0 copies from A0, and A0
-  fails it the same way with these constraints.
-* Sign-off's ``equiv`` check cannot decide the gauge products against a fresh synthesis, although ``rtl`` passes.
-  A reference synthesized with the constraints of A0's own synthesis may serve.
-* ``make signoff`` runs ``b0-bench``, ``b0-eco`` and ``b0-equiv`` but not ``b0-checks`` yet.
-* The base-layer XOR of the two GDS files is not part of this record.
-* The clock report fails on the SRAM clock lead at ss, as A0 does.
-* A second run of the ECO, after other changes to the shared flow settings, bridged 11 nets instead of 13 and read
-  the lane slacks up to 0.015 ns higher, so the figures above belong to one run and the routes may differ on a
-  rebuild.
 * The B0 bench replaces A0's ``tracker`` and ``gauge`` runs with ``holdoff`` and ``saturation``, which play the same
   cases, so the full-scale regions of A0's ``gauge`` run are not run on B0.
-* The script uses one hold-off flop per lane, which serves ``LANES`` = 4 only.
+* li1 is held by the ECO's own check and by the base-layer XOR, not by sign-off's layer freeze, which also counts
+  the mcon vias that B0 may change.

@@ -219,3 +219,19 @@ Not checked
   on the slope register), so the model times ``scan_out`` in functional use.
 - The SRAM has a typical view only, so every model's figures on paths through the macros are estimates.
 - The B0 views were built from ``build/b0`` as the ECO left it during this run and are not signed off.
+
+Run 28
+------
+
+``make signoff`` built both sets of views from the release run's layouts. The read-back of each failed two of its
+ten checks, the slow and the fast SPEF, which OpenROAD now extracts: those files carry no wire for the 13 input
+ports that no register reads (``s_axil_araddr[0]`` and the like), and the check looked for these drivers among the
+pins and did not find them. Commit 552dd05 takes a port without a load as unused, as it takes unused output pins,
+and both read-backs then passed:
+
+.. code-block:: text
+
+   parasitics slow: PASS, paarl_se_slow.spef on paarl_se.v (129752 nets), 0 nets with a load and no parasitics, 3735 output pins without a net, 419 nets with no load and no wire
+   READBACK PASS: 10 checks
+
+The SPEF check still fails on a SPEF without a net that has a load, the bad input of ``make handoff-bad``.

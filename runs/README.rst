@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV and 0.3 ns setup uncertainty, and hold at the worst corner; before the clock tree the clocks are ideal. From run 04 on, timing, DRC and area are the whole sign-off run's, with its own extraction. Overflow is global routing's after repair. Cells are the synthesized count; area is the standard-cell area (flops counted as scan flops) without the macros, at placement for runs 01 and 02 and in the final layout from run 04.
+One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV and 0.3 ns setup uncertainty, and hold at the worst corner; before the clock tree the clocks are ideal. From run 04 on, timing, DRC and area are the whole sign-off run's, with its own extraction, except in the trials of runs 12 to 27, whose figures are the final stage's own (the layout tool's extraction in runs 12 to 14 and OpenROAD's from run 15) and whose DRC is the router's. Overflow is global routing's after repair. Cells are the synthesized count; area is the standard-cell area (flops counted as scan flops) without the macros, at placement for runs 01 and 02 and in the final layout from run 04.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,190 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 108,172
      - 1.485
      - `06-final-signoff.rst`
+   * - 12
+     - working tree after d9a6c3b
+     - GDS
+     - -0.106, +0.071 after repair on routed wires
+     - -0.106
+     - +0.054
+     - 5 over the cut, none short
+     - 0 (router)
+     - 107,455
+     - 1.404
+     - `07-tile-density.rst`, `08-sram-clock-lead.rst`
+   * - 13
+     - working tree, run 12's placement
+     - GDS
+     - +0.396
+     - 0
+     - +0.053
+     - 1 over the cut
+     - 0 (router)
+     - 107,443
+     - 1.392
+     - `07-tile-density.rst`
+   * - 14
+     - working tree
+     - GDS
+     - +0.172
+     - 0
+     - +0.035
+     - 6 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.372
+     - `07-tile-density.rst`
+   * - 15
+     - working tree
+     - GDS
+     - +0.317
+     - 0
+     - +0.030
+     - not recorded
+     - 0 (router)
+     - 107,649
+     - 1.397
+     - `07-tile-density.rst`, `09-timing-agreement.rst`
+   * - 16
+     - working tree
+     - GDS
+     - -0.004
+     - -0.004
+     - -0.016
+     - not recorded
+     - 0 (router)
+     - 107,649
+     - 1.364
+     - `07-tile-density.rst`
+   * - 17
+     - working tree
+     - GDS
+     - -0.027
+     - -0.027
+     - +0.056
+     - 1 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.370
+     - `07-tile-density.rst`
+   * - 18
+     - working tree
+     - GDS
+     - -0.034
+     - -0.038
+     - +0.060
+     - 45 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.356
+     - `07-tile-density.rst`
+   * - 19
+     - working tree
+     - GDS
+     - +0.290
+     - 0
+     - +0.053
+     - 1 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.360
+     - `07-tile-density.rst`
+   * - 20
+     - working tree
+     - GDS
+     - +0.274
+     - 0
+     - +0.038
+     - 3 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.372
+     - `07-tile-density.rst`
+   * - 21
+     - working tree
+     - GDS
+     - +0.075
+     - 0
+     - +0.057
+     - 22 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.369
+     - `07-tile-density.rst`
+   * - 22
+     - working tree
+     - GDS
+     - +0.299
+     - 0
+     - +0.045
+     - 9 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.359
+     - `07-tile-density.rst`
+   * - 23
+     - working tree
+     - GDS
+     - +0.134
+     - 0
+     - +0.042
+     - 5 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.357
+     - `07-tile-density.rst`
+   * - 24
+     - working tree
+     - GDS
+     - +0.188
+     - 0
+     - +0.030
+     - 35 over the cut
+     - 0 (router)
+     - 107,649
+     - 1.356
+     - `07-tile-density.rst`, `10-run-to-run.rst`
+   * - 25
+     - working tree as f7d876e's A0 flow, clock leaves at 0.3 ns
+     - GDS, whole sign-off without DRC (stopped)
+     - pass (slack check)
+     - 0
+     - pass
+     - 35 over the cut
+     - not run
+     - 107,649
+     - 1.356
+     - `16-release.rst`
+   * - 26
+     - working tree
+     - GDS, sign-off timing checks
+     - +0.163
+     - 0
+     - +0.073
+     - 7 over the cut
+     - 0 (router)
+     - 110,842
+     - not recorded
+     - `08-sram-clock-lead.rst`, `11-clock-skew-budget.rst`
+   * - 27
+     - working tree as fb8817d
+     - GDS
+     - +0.074
+     - 0
+     - +0.057
+     - 8 over the cut
+     - 0 (router)
+     - 110,842
+     - 1.376
+     - `07-tile-density.rst`, `10-run-to-run.rst`
+   * - 28
+     - fb8817d, clean checkout
+     - GDS, whole sign-off of A0 and B0, A0 SIGNOFF PASS, B0 SIGNOFF FAIL on equiv (pending)
+     - +0.075 (B0 +0.082)
+     - 0
+     - +0.056 (B0 +0.056)
+     - 8 over the cut, none short
+     - 0
+     - 110,842
+     - 1.376
+     - `15-b0-respin.rst`, `16-release.rst`
