@@ -225,7 +225,7 @@ The measured phase step and the floor comparison are formed in the last alignmen
 
 That is about 5.2 ns, with 0.6 ns left for wire. A second serial carry-propagate add would not fit. The comparison must be exact across the phase wrap for every threshold the register can hold (Paarl-SE interface, Unwrap tracker).
 
-The B0 hold-off puts one spare gate between the comparison and the select. With an x2 or x4 gate from an island within 30 um, it costs about 1 ns, inside the 1.5 ns held back. An x1 gate on a long net would cost up to 1.8 ns. The placed and routed timing of the loop at ss and the timing of the trial B0 script check both figures.
+The B0 hold-off puts one spare gate between the comparison and the select. With an x2 or x4 gate from an island within 30 um, it costs about 1 ns, inside the 1.5 ns held back. An x1 gate on a long net would cost up to 1.8 ns. The A0 constraints hold the 1.5 ns back on every register that the select feeds (the slope, step and discontinuity registers), and ``make b0-reseed`` times those registers at ss on A0 and on B0.
 
 Outline
 -------

@@ -62,8 +62,8 @@ structure.
   4, which holds the core-clock registers outside the lanes. The B0 lengths are the stitch report's plus the joined
   flops, and the walk must first agree with the stitch report.
 
-The B0 constraints drop A0's ``set_max_delay`` on the slope register, because the 1.5 ns it held back is what the
-hold-off mux spends.
+The B0 constraints drop A0's ``set_max_delay`` on the tracker's slope, step and discontinuity registers, which the
+reseed select feeds, because the 1.5 ns it held back is what the hold-off mux spends.
 
 Routing and its checks
 ----------------------
