@@ -104,4 +104,13 @@ and ``make handoff`` and ``make handoff REVISION=b0`` then passed their ten chec
 Release runs
 ------------
 
-A0's release run (``signoff run signoff/paarl_se.toml --release``, which compares the figures with run 28's record) ran on run 28's build after it. B0's was not run, because its open ``equiv`` item fails a release run.
+A0's release run, ``signoff run signoff/paarl_se.toml --release``, ran on run 28's build after it, with the pending
+list of commit fb8817d, and compared its figures with run 28's record:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1960 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS paarl_se: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+B0's release run was not run, because its open ``equiv`` item fails a release run, so B0 is not released.
