@@ -15,6 +15,11 @@ mkdir -p "$work/in" "$work/synth"
 RESULTS_DIR=$work/synth REPORTS_DIR=$work/synth EQUIV_STAGES=$work/in/stages \
     gatesyn tools/equiv_stages.tcl > "$work/synth.log" 2>&1 || \
     { tail -20 "$work/synth.log"; echo "$label: FAIL, stage synthesis stopped"; exit 1; }
+if [ -n "${EQUIV_GUIDE:-}" ]; then
+    followed=$(sed -n 's/.*\[FLOW-063\] //p' "$work/synth.log")
+    [ -n "$followed" ] || { echo "$label: FAIL, the synthesis log does not say how many operators followed $EQUIV_GUIDE"; exit 1; }
+    echo "$label: reference synthesis guided by the first revision: $followed"
+fi
 
 # REFERENCE
 # scan_out is tied low in the RTL and driven by the chains in the layout, so it is compared in neither.

@@ -36,3 +36,7 @@ report_cell_usage -flat > $reports/synth_cells.txt
 report_design_area > $reports/synth_area.txt
 report_estimate > $reports/synth_estimate.txt
 write_netlist -flat $results/1_synth.v
+
+# How each operator was built, so that a later synthesis of a metal-only revision can build its operators alike
+# (equiv_stages.tcl). The report does not change the netlist.
+report_choices > $reports/synth_choices.txt

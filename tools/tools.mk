@@ -42,9 +42,10 @@ CELL_MODELS   = $(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd
 GATE_SIM_RUN  = $(SIM_EXE) sim --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#0 \
                 --timescale 1ns/1ps --top $(1) $(if $(2),-I$(2))
 
-# $(1) work folder, $(2) netlist without the scan_out ports, $(3) label of the result line
+# $(1) work folder, $(2) netlist without the scan_out ports, $(3) label of the result line, $(4) optional choices
+# file of an earlier synthesis, which the stage synthesis follows
 EQUIV_THREADS := 8
-EQUIV_RUN      = NUM_THREADS=$(EQUIV_THREADS) sh tools/equiv.sh $(1) $(2) '$(3)'
+EQUIV_RUN      = NUM_THREADS=$(EQUIV_THREADS) EQUIV_GUIDE=$(4) sh tools/equiv.sh $(1) $(2) '$(3)'
 
 # ROUTING GATE
 # Reads the router's summary of its last global route from the stage log. $(1) is the log.
