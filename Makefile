@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures
+.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -295,9 +295,27 @@ b0-eco: b0-tree
 	    > $(B0)/logs/picture.log 2>&1 || { tail -20 $(B0)/logs/picture.log; exit 1; }
 	@cat $(B0)/reports/eco_b0.txt
 
+# The stage synthesis of the B0 RTL, which is also sign-off's files.synth for B0, builds its operators as A0's
+# synthesis did (A0_CHOICES), so the logic that B0 leaves alone has A0's structure in both netlists.
+A0_CHOICES := $(REPORTS)/synth_choices.txt
+
 b0-equiv: b0-tree
 	@test -f $(B0)/6_b0_equiv.v || { echo "b0-equiv: run b0-eco first"; exit 1; }
-	RTL_LIST=$(B0_RTL_LIST) $(call EQUIV_RUN,$(B0)/equiv,$(B0)/6_b0_equiv.v,equiv b0)
+	@$(call require,b0-equiv,$(A0_CHOICES))
+	RTL_LIST=$(B0_RTL_LIST) $(call EQUIV_RUN,$(B0)/equiv,$(B0)/6_b0_equiv.v,equiv b0,$(abspath $(A0_CHOICES)))
+
+# B0 REFERENCE NETLIST
+# Sign-off's equivalence check compares B0's ECO netlist with files.synth. flow/b0_reference.py writes it from A0's
+# synthesized netlist, taking the state elements whose logic B0 changes, with their cones, from the stage synthesis
+# of the B0 RTL that b0-equiv leaves. The reference is tied to the B0 RTL through the ECO netlist: b0-equiv proves
+# that netlist equal to the B0 RTL, and sign-off proves it equal to the reference.
+B0_REFERENCE := $(B0)/reference/paarl_se_b0.v
+
+b0-reference:
+	@$(call require,b0-reference,$(RESULTS)/1_synth.v $(B0)/equiv/synth/1_synth.v)
+	@mkdir -p $(B0)/reference
+	python3 flow/b0_reference.py --a0 $(RESULTS)/1_synth.v --b0 $(B0)/equiv/synth/1_synth.v --out $(B0_REFERENCE) \
+	    --report $(B0)/reference/report.txt
 
 # RESEED SELECT
 # The unwrap loop's registers behind the reseed select, timed at ss with the B0 constraints on A0's layout (the
@@ -596,7 +614,7 @@ check-route: final
 # SIGNOFF_FLAGS passes --release and --record to both sign-off runs.
 SIGNOFF_FLAGS  ?=
 A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv rc-compare area-growth
-B0_SCRIPTS      = b0-eco b0-equiv b0-checks b0-reseed b0-xor
+B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-checks b0-reseed b0-xor
 
 signoff: final
 	@failed=""; \
@@ -614,7 +632,7 @@ signoff: final
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report b0-eco b0-equiv
+    check-final clock-report b0-eco b0-equiv b0-reference
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.

@@ -4,7 +4,7 @@ design = "build/b0/src/design.json"
 patience = 4
 
 [files]
-synth = "build/b0/equiv/synth/1_synth.v"
+synth = "build/b0/reference/paarl_se_b0.v"
 def = "build/b0/6_b0.def"
 gds = "build/b0/6_b0.gds"
 
