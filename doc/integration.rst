@@ -3,7 +3,7 @@ Paarl-SE integration
 
 Paarl-SE is a hard block of the interrogator chip. It is one flat sky130hd level, ``paarl_se``, with four strain lanes and twelve 512x32 SRAMs in an L-shaped outline. The range-transform block sits in the notch at the northeast corner and drives the bin stream into the two notch edges. Strain leaves on the west edge, and the AXI4-Lite port, the configuration clock, the resets and the scan pins enter on the south edge. What the ports and registers do is specified in Paarl-SE interface, and how the block is built is in Paarl-SE plan.
 
-These notes are for the chip team that places the block and later takes its metal-only revisions. Figures come from run 28, the release run of commit fb8817d, in which ``make signoff`` rebuilt A0 and B0 from a clean checkout and both passed the whole sign-off run. Figures marked "run 11 layout" were read from the routed DEF of run 11 (its ``DIEAREA``, ``PINS``, ``SPECIALNETS`` and ``COMPONENTS`` sections); the outline, the pins and the supply straps of run 28's DEF are the same, because the floorplan and power grid scripts and their inputs did not change. Each figure is given once with its source, so a later run changes it in one place.
+These notes are for the chip team that places the block and later takes its metal-only revisions. Figures come from run 28 (commit fb8817d), in which ``make signoff`` rebuilt A0 and B0 from a clean checkout, and hold for run 30, the release run of commit 0f8e884, whose netlists and DEF files equal run 28's byte for byte and in which both revisions passed the whole sign-off run with ``--release``. Figures marked "run 11 layout" were read from the routed DEF of run 11 (its ``DIEAREA``, ``PINS``, ``SPECIALNETS`` and ``COMPONENTS`` sections); the outline, the pins and the supply straps of run 28's DEF are the same, because the floorplan and power grid scripts and their inputs did not change. Each figure is given once with its source, so a later run changes it in one place.
 
 Outline
 -------
@@ -631,9 +631,9 @@ A change is proved and signed off in this order:
 
 1. The RTL, bench, model and specification changes are a patch that ``make b0-tree`` applies to a copy, and ``make b0-bench`` runs the sign-off command's bench on it.
 2. ``make b0-eco`` runs the script on A0's final database and merges B0's GDS.
-3. ``make b0-equiv`` proves the ECO netlist equal to the patched RTL.
+3. ``make b0-equiv`` proves the ECO netlist equal to the patched RTL, and ``make b0-reference`` writes the reference netlist for sign-off.
 4. ``make b0-checks`` runs the scan-shift simulation through all six chains of the ECO netlist, with the clock report, the spare check and the reset-state simulation.
 5. The sign-off command runs on the ECO layout with the same limits and the ``[frozen]`` table.
 6. A base-layer XOR of the B0 GDS against A0's shows no difference.
 
-In run 28, steps 1 to 4 and 6 passed for B0 on the release layout, and in step 5 the sign-off run passed every check but ``equiv``, which left 40 gauge product registers undecided against a fresh synthesis of the B0 RTL (the README and the run records say more). B0 is not signed off until that check passes.
+Sign-off's equivalence check in step 5 compares the ECO netlist with a reference netlist (``make b0-reference``): the first revision's synthesized netlist with the registers that the change touches, and their logic, taken from a synthesis of the new RTL. Against a plain synthesis of the new RTL the check left gauge multipliers undecided, which the change did not touch but which synthesis had built with other gates. In run 30, the release run, every step passed for B0, and its sign-off run ended ``SIGNOFF PASS paarl_se-b0: 31 passed``.

@@ -24,6 +24,9 @@ Building it
      - ``flow/eco_b0.tcl`` on ``build/paarl_se/6_final.odb`` (or ``B0_START``), then the GDS merge and a picture
    * - ``make b0-equiv``
      - proves ``build/b0/6_b0_equiv.v`` equal to the B0 RTL with the project's equivalence script
+   * - ``make b0-reference``
+     - writes ``build/b0/reference/paarl_se_b0.v``, sign-off's ``files.synth`` for B0, with ``flow/b0_reference.py``
+       (section The reference netlist)
    * - ``make b0-checks``
      - ``b0-clock-report``, ``b0-spares``, ``b0-scan-sim`` and ``b0-reset-sim``: the project's clock report, spare
        check, scan-shift and reset-state simulations on the B0 database, with B0's constraints and RTL
@@ -65,6 +68,29 @@ structure.
 The B0 constraints drop A0's ``set_max_delay`` on the tracker's slope, step and discontinuity registers, which the
 reseed select feeds, because the 1.5 ns it held back is what the hold-off mux spends.
 
+The reference netlist
+---------------------
+
+Sign-off's equivalence check compares a revision's final netlist with its synthesized one. B0's final netlist is
+A0's layout with the ECO, so every cone that B0 leaves alone still has A0's gates, while a fresh synthesis of the B0
+RTL builds some of them with other gates: against one, the check left 40 gauge product registers of lanes 1 and 2
+undecided (run 28), and against one that builds its operators as A0's synthesis did (``make b0-equiv`` passes A0's
+choices file to the stage synthesis), 22 of lane 2 (run 29). The gauges are the same RTL in both revisions.
+
+``flow/b0_reference.py`` therefore writes B0's reference from A0's synthesized netlist and that stage synthesis. A
+state element (flip-flop, latch, clock gate or macro, by its instance name) is taken from the B0 synthesis when A0
+has none of that name, or when the cones of its inputs reach other leaves (state element outputs, input ports and
+tie cells) than A0's; its cones are copied with it, onto A0's nets at the leaves, and it drives A0's output nets.
+A0's logic that then drives nothing is swept. Output ports must have the same leaves in both, or the script stops.
+On run 28's netlists it took 142 elements from B0: the four hold-off flops and the saturation flag (new), and the
+slope, step and discontinuity registers of each tracker and read data bit 4 (other leaves), with 1,998 cells, and
+swept 1,944 of A0's.
+
+The script proves nothing itself. The reference is tied to the B0 RTL through the ECO netlist: ``make b0-equiv``
+proves the ECO netlist equal to the B0 RTL, and sign-off's ``equiv`` proves it equal to the reference. The project's
+equivalence script did not decide the reference against the B0 RTL directly (its gauge products stayed open at the
+840 s budget), so that proof is not part of the flow.
+
 Routing and its checks
 ----------------------
 
@@ -94,8 +120,8 @@ layout is the same, line for line, as before the B0 mode was added.
 Results
 -------
 
-The figures are from run 28, the release run of commit fb8817d, in which ``make signoff`` rebuilt A0 and ran the ECO
-on it.
+The figures are from run 28 (commit fb8817d), in which ``make signoff`` rebuilt A0 and ran the ECO on it, and equal
+those of run 30, the release run of commit 0f8e884, whose A0 and B0 netlists and DEF are run 28's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +164,7 @@ extracted SPEF of each revision and the B0 constraints, which hold nothing back.
 
 A0 keeps at least 1.787 ns, more than the 1.5 ns that its constraints hold back, and the mux costs up to 0.84 ns.
 The project's checks on B0 and the whole sign-off run of ``signoff/paarl_se_b0.toml`` are in the README and in the
-run records (runs 28, records 15 and 16).
+run records (runs 28 and 30, records 15 to 17).
 
 Checks seen to fail
 -------------------

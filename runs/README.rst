@@ -325,3 +325,25 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - 1.376
      - `15-b0-respin.rst`, `16-release.rst`
+   * - 29
+     - working trees before c23b640 and 0f8e884, on run 28's layouts
+     - sign-off's ``equiv`` on B0 alone, against two other references: 22 registers undecided, then PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 110,842 (B0 reference 110,913 instances)
+     - 1.376
+     - `17-b0-equivalence.rst`
+   * - 30
+     - 0f8e884, clean checkout
+     - GDS, whole sign-off of A0 and B0 with ``--release``, A0 SIGNOFF PASS, B0 SIGNOFF PASS
+     - +0.075 (B0 +0.082)
+     - 0
+     - +0.056 (B0 +0.056)
+     - 8 over the cut, none short
+     - 0
+     - 110,842
+     - 1.376
+     - `17-b0-equivalence.rst`
