@@ -384,10 +384,10 @@ index 96dd522..fbeaffc 100644
  
  endmodule
 diff --git a/tb/paarl_se_tb.sv b/tb/paarl_se_tb.sv
-index 2276592..1ece07a 100644
+index b496a24..151190c 100644
 --- a/tb/paarl_se_tb.sv
 +++ b/tb/paarl_se_tb.sv
-@@ -211,6 +211,8 @@ module paarl_se_tb;
+@@ -212,6 +212,8 @@ module paarl_se_tb;
    int           beat_bin    [MAX_BEATS];    // bin index, -1 when the beat is discarded
    bit           beat_capture[MAX_BEATS];
    bit           beat_framing[MAX_BEATS];    // the beat sets the framing bit
@@ -396,7 +396,7 @@ index 2276592..1ece07a 100644
  
    function automatic int beat_region(int index);
      return int'(in_words[index][143:136]);
-@@ -317,6 +319,7 @@ module paarl_se_tb;
+@@ -319,6 +321,7 @@ module paarl_se_tb;
          beat_framing[i] = 1'b1;
        end
        beat_bin[i] = in_region ? bin : -1;
@@ -404,7 +404,7 @@ index 2276592..1ece07a 100644
        beat_capture[i] = in_region && kind == 1;
        if (in_region && kind == 0) begin
          if (out_index >= out_total || int'(out_words[out_index][95:88]) != beat_region(i)
-@@ -324,6 +327,8 @@ module paarl_se_tb;
+@@ -326,6 +329,8 @@ module paarl_se_tb;
            fail($sformatf("case %s: input beat %0d (bin %0d) does not match output beat %0d under the framing rules", name, i, bin, out_index));
            return;
          end
@@ -413,7 +413,7 @@ index 2276592..1ece07a 100644
          out_index++;
        end
        if (in_region && (in_words[i][129] || bin == LAST_BIN))
-@@ -374,6 +379,87 @@ module paarl_se_tb;
+@@ -376,6 +381,87 @@ module paarl_se_tb;
    logic [15:0] offered_user;
    logic        offered_tlast;
  
@@ -501,7 +501,7 @@ index 2276592..1ece07a 100644
    always @(sample_tick) begin : monitor
      edge_number = cycle + 1;
      bin_ready_seen = s_bin_tready === 1'b1;
-@@ -437,6 +523,7 @@ module paarl_se_tb;
+@@ -439,6 +525,7 @@ module paarl_se_tb;
          else if (m_strain_tdata !== offered_data || m_strain_tuser !== offered_user || m_strain_tlast !== offered_tlast)
            fail("strain beat changed while it waited for m_strain_tready");
        end
@@ -509,7 +509,7 @@ index 2276592..1ece07a 100644
        if (strain_hs)
          check_strain_beat();
      end
-@@ -811,6 +898,7 @@ module paarl_se_tb;
+@@ -814,6 +901,7 @@ module paarl_se_tb;
    task automatic note_status(logic [31:0] status);
      if (status[2])
        capture_done_seen = 1'b1;
@@ -517,7 +517,7 @@ index 2276592..1ece07a 100644
    endtask
  
    task automatic read_status(output logic [31:0] status);
-@@ -999,6 +1087,7 @@ module paarl_se_tb;
+@@ -1002,6 +1090,7 @@ module paarl_se_tb;
      accepted = 1'b0;
      if (source_abort)
        return;
@@ -525,7 +525,36 @@ index 2276592..1ece07a 100644
      s_bin_tdata = in_words[index][127:0];
      s_bin_tuser = in_words[index][128];
      s_bin_tlast = in_words[index][129];
-@@ -1992,6 +2081,138 @@ module paarl_se_tb;
+@@ -1387,7 +1476,7 @@ module paarl_se_tb;
+     for (int n = 1; n < count; n++) begin
+       measured = int'(wrap_signed(phase[n] - phase[n - 1], 16));
+       error = int'(wrap_signed(measured - slope, 16));
+-      reseed[n] = (error < 0 ? -error : error) > int'(values[0][15:0]) || low[n];
++      reseed[n] = ((error < 0 ? -error : error) > int'(values[0][15:0]) && !reseed[n - 1]) || low[n];
+       if (reseed[n]) begin
+         step = shift[n];
+         slope = shift[n];
+@@ -1456,15 +1545,18 @@ module paarl_se_tb;
+       beat_bin[in_total] = n;
+       beat_capture[in_total] = kind == 1;
+       beat_framing[in_total] = 1'b0;
+-      in_total++;
++      beat_clipped[in_total] = 1'b0;
+       if (kind == 0) begin
+         for (int core = 0; core < 4; core++) begin
+           data[core * 16 +: 16] = 16'(model_strain[core][n]);
+           user[core * 4 +: 4] = model_flags[core][n];
+         end
+         out_words[out_total] = {8'(region), 7'd0, n == count - 1, user, data};
++        out_input[out_total] = in_total;
++        beat_clipped[in_total] = (user & 16'h8888) != 0;
+         out_total++;
+       end
++      in_total++;
+     end
+     region_total++;
+   endtask
+@@ -2457,6 +2549,144 @@ module paarl_se_tb;
      wait_drain(1000, 64);
    endtask
  
@@ -583,6 +612,12 @@ index 2276592..1ece07a 100644
 +      clear_status();
 +      read_status(status);
 +    end
++
++    // Full-scale regions of the gauge run, whose core 2 clips
++    run_full_scale();
++    read_status(status);
++    clear_status();
++    read_status(status);
 +
 +    // One lane clipping alone sets the flag
 +    load_case("saturation");
@@ -664,7 +699,7 @@ index 2276592..1ece07a 100644
    initial begin : main
      int seed;
      void'($value$plusargs("test=%s", test_name));
-@@ -2004,6 +2225,8 @@ module paarl_se_tb;
+@@ -2469,6 +2699,8 @@ module paarl_se_tb;
        random_state = 1;
      case (test_name)
        "workload":     run_workload();
