@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference
+.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -316,6 +316,20 @@ b0-reference:
 	@mkdir -p $(B0)/reference
 	python3 flow/b0_reference.py --a0 $(RESULTS)/1_synth.v --b0 $(B0)/equiv/synth/1_synth.v --out $(B0_REFERENCE) \
 	    --report $(B0)/reference/report.txt
+
+# B0 FREEZE
+# Sign-off's [frozen] table for B0 holds li1, whose layer freeze also counts mcon vias. flow/b0_frozen.py lists the
+# nets whose mcon vias the ECO changed, after checking that no li1 wire changed, and writes the table that
+# signoff/paarl_se_b0.toml includes. The committed table must equal the one written from the present layouts.
+B0_FROZEN := signoff/paarl_se_b0_frozen.toml
+
+b0-frozen:
+	@$(call require,b0-frozen,$(RESULTS)/6_final.def $(B0)/6_b0.def)
+	@mkdir -p $(B0)/reports
+	python3 flow/b0_frozen.py --a0 $(RESULTS)/6_final.def --b0 $(B0)/6_b0.def --out $(B0)/reports/frozen.toml
+	@cmp -s $(B0)/reports/frozen.toml $(B0_FROZEN) || { diff $(B0_FROZEN) $(B0)/reports/frozen.toml | head -20; \
+	    echo "b0-frozen: FAIL, $(B0_FROZEN) differs from the table of these layouts ($(B0)/reports/frozen.toml)"; exit 1; }
+	@echo "b0-frozen: PASS, $(B0_FROZEN) is the table of these layouts"
 
 # RESEED SELECT
 # The unwrap loop's registers behind the reseed select, timed at ss with the B0 constraints on A0's layout (the
@@ -614,7 +628,7 @@ check-route: final
 # SIGNOFF_FLAGS passes --release and --record to both sign-off runs.
 SIGNOFF_FLAGS  ?=
 A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv rc-compare area-growth
-B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-checks b0-reseed b0-xor
+B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-reseed b0-xor
 
 signoff: final
 	@failed=""; \
@@ -632,7 +646,7 @@ signoff: final
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report b0-eco b0-equiv b0-reference
+    check-final clock-report b0-eco b0-equiv b0-reference b0-frozen
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.

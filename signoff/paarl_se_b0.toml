@@ -1,4 +1,4 @@
-include = ["signoff/paarl_se.limits.toml", "signoff/paarl_se_power.toml"]
+include = ["signoff/paarl_se.limits.toml", "signoff/paarl_se_power.toml", "signoff/paarl_se_b0_frozen.toml"]
 name = "paarl_se-b0"
 design = "build/b0/src/design.json"
 patience = 4
@@ -7,17 +7,6 @@ patience = 4
 synth = "build/b0/reference/paarl_se_b0.v"
 def = "build/b0/6_b0.def"
 gds = "build/b0/6_b0.gds"
-
-# METAL-ONLY REVISION
-# B0 keeps A0's cells, places, pins, outline and ports, so that the layers from diffusion to licon stay as taped out.
-# The used spare flops are new sinks of the clock tree. li1 is not listed under layers, because the check counts
-# every mcon via as a li1 shape, and each rewired spare pin needs its mcon vias changed. The ECO script holds li1
-# instead: it fails on any li1 wire that comes or goes, and on an mcon via whose li1 pad leaves the cell's pin.
-[frozen]
-start = "build/paarl_se/6_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_tracker*_sdfxtp_1_*", "spare_status_sdfrtp_1_*"]
-reason = "spare flops that go into use join their nearest clock leaf, so they are added sinks of the clock tree"
 
 [decks]
 density = true

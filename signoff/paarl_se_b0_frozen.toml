@@ -1,0 +1,88 @@
+# Written by flow/b0_frozen.py from A0's and B0's final DEF; do not edit. make b0-frozen writes it again and fails
+# when it differs from the committed copy.
+#
+# B0 keeps A0's cells, places, pins, outline, ports and li1 wiring. The used spare flops are new sinks of the clock
+# tree. The layer freeze of li1 also counts the mcon vias that stand on li1, which B0 may change, so the nets that
+# hold an mcon via at a place where the other revision has none are listed under except. No net's li1 wires differ
+# (the script fails otherwise), and the ECO's own check and the base-layer XOR hold the li1 pads of those vias.
+[frozen]
+start = "build/paarl_se/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["li1"]
+except = [
+    "spare_tracker*_sdfxtp_1_*",
+    "spare_status_sdfrtp_1_*",
+    "_002516_",
+    "_009074_",
+    "_044926_",
+    "_044927_",
+    "_045015_",
+    "_045016_",
+    "_045089_",
+    "_045090_",
+    "_045136_",
+    "_045137_",
+    "b0_clip_any",
+    "b0_clip_lower",
+    "b0_clip_lower_a",
+    "b0_clip_lower_copy",
+    "b0_clip_n",
+    "b0_clip_spine_0",
+    "b0_clip_spine_1",
+    "b0_clip_upper",
+    "b0_clip_upper_a",
+    "b0_clip_upper_copy",
+    "b0_holdoff_0",
+    "b0_holdoff_1",
+    "b0_holdoff_2",
+    "b0_holdoff_3",
+    "b0_keep",
+    "b0_read_accept",
+    "b0_read_bit4",
+    "b0_reseed_0",
+    "b0_reseed_1",
+    "b0_reseed_2",
+    "b0_reseed_3",
+    "b0_saturated",
+    "b0_saturated_hold_n",
+    "b0_saturated_next",
+    "b0_saturated_read",
+    "b0_status_decode",
+    "b0_status_read_n",
+    "clknet_leaf_0__000824_",
+    "clknet_leaf_1__000821_",
+    "clknet_leaf_1__000823_",
+    "clknet_leaf_59_clk_tap_lane3_net",
+    "gen_lane[0].u_lane.u_dsp.u_align.low",
+    "gen_lane[0].u_lane.u_dsp.u_tracker.u_slope.taps[6]",
+    "gen_lane[1].u_lane.u_dsp.u_align.low",
+    "gen_lane[1].u_lane.u_dsp.u_tracker.step[7]",
+    "gen_lane[2].u_lane.u_dsp.u_align.low",
+    "gen_lane[2].u_lane.u_dsp.u_align.step_plus[13]",
+    "gen_lane[3].u_lane.u_dsp.u_align.low",
+    "gen_lane[3].u_lane.u_dsp.u_gauge.u_low_history.taps[9]",
+    "gen_lane[3].u_lane.u_dsp.u_gauge.u_step_history.taps[100]",
+    "gen_lane[3].u_lane.u_dsp.u_gauge.u_step_history.taps[13]",
+    "gen_lane[3].u_lane.u_dsp.u_tracker.u_slope.taps[7]",
+    "net1681",
+    "net1782",
+    "net1844",
+    "net667",
+    "net743",
+    "s_bin_tdata[107]",
+    "s_bin_tdata[118]",
+    "spare_lane3_17_tie_lo",
+    "spare_lane3_18_tie_lo",
+    "spare_lane3_20_tie_lo",
+    "spare_spine1_tie_lo",
+    "spare_spine3_tie_lo",
+    "spare_spine4_tie_lo",
+    "spare_spine5_tie_lo",
+    "spare_status_tie_lo",
+    "spare_tracker0_tie_lo",
+    "spare_tracker1_tie_lo",
+    "spare_tracker2_tie_lo",
+    "spare_tracker3_tie_lo",
+    "u_ingress.u_buffer.gen_entry[0].stored[88]",
+]
+reason = "spare flops that go into use join their nearest clock leaf, so they are added sinks of the clock tree; the listed nets hold mcon vias at places that are new or gone, which the metal-only revision may change"
