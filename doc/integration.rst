@@ -3,7 +3,7 @@ Paarl-SE integration
 
 Paarl-SE is a hard block of the interrogator chip. It is one flat sky130hd level, ``paarl_se``, with four strain lanes and twelve 512x32 SRAMs in an L-shaped outline. The range-transform block sits in the notch at the northeast corner and drives the bin stream into the two notch edges. Strain leaves on the west edge, and the AXI4-Lite port, the configuration clock, the resets and the scan pins enter on the south edge. What the ports and registers do is specified in Paarl-SE interface, and how the block is built is in Paarl-SE plan.
 
-These notes are for the chip team that places the block and later takes its metal-only revisions. Figures come from run 28 (commit fb8817d), in which ``make signoff`` rebuilt A0 and B0 from a clean checkout, and hold for run 30, the release run of commit 0f8e884, whose netlists and DEF files equal run 28's byte for byte and in which both revisions passed the whole sign-off run with ``--release``. Figures marked "run 11 layout" were read from the routed DEF of run 11 (its ``DIEAREA``, ``PINS``, ``SPECIALNETS`` and ``COMPONENTS`` sections); the outline, the pins and the supply straps of run 28's DEF are the same, because the floorplan and power grid scripts and their inputs did not change. Each figure is given once with its source, so a later run changes it in one place.
+These notes are for the chip team that places the block and later takes its metal-only revisions. Figures come from run 28 (commit fb8817d), in which ``make signoff`` rebuilt A0 and B0 from a clean checkout, and hold for run 31, the release run of commit ba214b6, whose netlists and DEF files equal run 28's byte for byte and in which both revisions passed the whole sign-off run with ``--release``. Figures marked "run 11 layout" were read from the routed DEF of run 11 (its ``DIEAREA``, ``PINS``, ``SPECIALNETS`` and ``COMPONENTS`` sections); the outline, the pins and the supply straps of run 28's DEF are the same, because the floorplan and power grid scripts and their inputs did not change. Each figure is given once with its source, so a later run changes it in one place.
 
 Outline
 -------
@@ -633,7 +633,7 @@ A change is proved and signed off in this order:
 2. ``make b0-eco`` runs the script on A0's final database and merges B0's GDS.
 3. ``make b0-equiv`` proves the ECO netlist equal to the patched RTL, and ``make b0-reference`` writes the reference netlist for sign-off.
 4. ``make b0-checks`` runs the scan-shift simulation through all six chains of the ECO netlist, with the clock report, the spare check and the reset-state simulation.
-5. The sign-off command runs on the ECO layout with the same limits and the ``[frozen]`` table.
+5. The sign-off command runs on the ECO layout with the same limits and the ``[frozen]`` table, which ``make b0-frozen`` writes: li1 is frozen, and the nets whose mcon vias moved are listed as allowed changes.
 6. A base-layer XOR of the B0 GDS against A0's shows no difference.
 
-Sign-off's equivalence check in step 5 compares the ECO netlist with a reference netlist (``make b0-reference``): the first revision's synthesized netlist with the registers that the change touches, and their logic, taken from a synthesis of the new RTL. Against a plain synthesis of the new RTL the check left gauge multipliers undecided, which the change did not touch but which synthesis had built with other gates. In run 30, the release run, every step passed for B0, and its sign-off run ended ``SIGNOFF PASS paarl_se-b0: 31 passed``.
+Sign-off's equivalence check in step 5 compares the ECO netlist with a reference netlist (``make b0-reference``): the first revision's synthesized netlist with the registers that the change touches, and their logic, taken from a synthesis of the new RTL. Against a plain synthesis of the new RTL the check left gauge multipliers undecided, which the change did not touch but which synthesis had built with other gates. In run 31, the release run, every step passed for B0, and its sign-off run ended ``SIGNOFF PASS paarl_se-b0: 31 passed``.

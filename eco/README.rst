@@ -27,6 +27,9 @@ Building it
    * - ``make b0-reference``
      - writes ``build/b0/reference/paarl_se_b0.v``, sign-off's ``files.synth`` for B0, with ``flow/b0_reference.py``
        (section The reference netlist)
+   * - ``make b0-frozen``
+     - writes B0's ``[frozen]`` table from A0's and B0's final DEF with ``flow/b0_frozen.py`` and compares it with
+       ``signoff/paarl_se_b0_frozen.toml`` (section The freeze)
    * - ``make b0-checks``
      - ``b0-clock-report``, ``b0-spares``, ``b0-scan-sim`` and ``b0-reset-sim``: the project's clock report, spare
        check, scan-shift and reset-state simulations on the B0 database, with B0's constraints and RTL
@@ -121,7 +124,7 @@ Results
 -------
 
 The figures are from run 28 (commit fb8817d), in which ``make signoff`` rebuilt A0 and ran the ECO on it, and equal
-those of run 30, the release run of commit 0f8e884, whose A0 and B0 netlists and DEF are run 28's byte for byte.
+those of run 31, the release run of commit ba214b6, whose A0 and B0 netlists and DEF are run 28's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +167,7 @@ extracted SPEF of each revision and the B0 constraints, which hold nothing back.
 
 A0 keeps at least 1.787 ns, more than the 1.5 ns that its constraints hold back, and the mux costs up to 0.84 ns.
 The project's checks on B0 and the whole sign-off run of ``signoff/paarl_se_b0.toml`` are in the README and in the
-run records (runs 28 and 30, records 15 to 17).
+run records (runs 28 and 31, records 15 to 18).
 
 Checks seen to fail
 -------------------
@@ -188,13 +191,28 @@ Checks seen to fail
   neighbour rather than the nearest leaf pin (8.4 um away, on another leaf of the same gate). The script now picks
   the leaf by clock pin.
 * The scan-shift simulation of the B0 netlist with A0's chain lengths fails on chains 0 to 4.
-* Sign-off's ``frozen`` check with ``layers = ["li1"]`` failed on 99 mcon vias of the rewired nets, which is why li1
-  is held by the script instead.
+* Sign-off's ``frozen`` check with ``layers = ["li1"]`` failed on the mcon vias of the rewired nets (99 on run 11's
+  layout, 72 nets on run 30's), which the requirements let B0 change. ``make b0-frozen`` now lists those nets under
+  the freeze's ``except`` (section The freeze). It fails on a B0 DEF with one li1 wire added, on A0 against itself
+  and on a committed table with one net left out.
+* Before the saturation run played A0's full-scale regions, a mutant in lane 0's phase CORDIC survived B0's bench.
+
+The freeze
+----------
+
+``signoff/paarl_se_b0_frozen.toml``, which ``signoff/paarl_se_b0.toml`` includes, holds B0's ``[frozen]`` table:
+ports, clock tree, placement, base layers, pins, pin order, outline and the li1 layer, against A0's final DEF.
+``flow/b0_frozen.py`` writes it. The used spare flops are listed under ``except`` as new sinks of the clock tree, and
+so is every net that holds an mcon via at a place where the other revision has none, because the layer freeze
+counts those vias as li1 changes. The script fails if any net's li1 wires differ, and ``make b0-frozen`` fails when
+the committed table is not the one that the present layouts give. On run 30's layouts the table lists 72 nets with
+287 via places new or gone, the 287 mcon polygons of the XOR, and the li1 pads of those vias are held by the ECO's
+own check and the XOR.
 
 Open
 ----
 
-* The B0 bench replaces A0's ``tracker`` and ``gauge`` runs with ``holdoff`` and ``saturation``, which play the same
-  cases, so the full-scale regions of A0's ``gauge`` run are not run on B0.
-* li1 is held by the ECO's own check and by the base-layer XOR, not by sign-off's layer freeze, which also counts
-  the mcon vias that B0 may change.
+* B0's twelve bench runs replace A0's ``tracker`` and ``gauge`` runs with ``holdoff`` and ``saturation``. The
+  saturation run plays the gauge case and then the full-scale regions of A0's gauge run.
+* Two control mutants survive on both revisions (record 18). Each changes a register that nothing at the ports can
+  observe under the specification's clocks and reset lengths.

@@ -87,3 +87,10 @@ Each of the project's own checks was run once on a bad input.
        row edited; a table cut short
      - 22 pairs over the tolerance; "matches no row of the timing table"; "differs from its rows"; "no end record"
        (record 09)
+   * - B0 freeze table (``make b0-frozen``)
+     - run 30's B0 DEF with one li1 segment added to net ``_002517_``; A0's DEF against itself; a committed table
+       with net ``_002516_`` left out
+     - "li1 wires differ on 1 nets"; "no mcon via came or went"; "b0-frozen: FAIL" with the missing line (record 18)
+   * - B0 saturation monitor (``+test=saturation``)
+     - the bench with the clip flags of appended regions left unset
+     - "STATUS bit 4 is set although every clipped beat was offered before the last clear" (record 18)

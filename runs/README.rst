@@ -347,3 +347,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - 1.376
      - `17-b0-equivalence.rst`
+   * - 31
+     - ba214b6, clean checkout (release 1.0)
+     - GDS, whole sign-off of A0 and B0 with ``--release``, li1 in B0's freeze, A0 SIGNOFF PASS, B0 SIGNOFF PASS
+     - +0.075 (B0 +0.082)
+     - 0
+     - +0.056 (B0 +0.056)
+     - 8 over the cut, none short
+     - 0
+     - 110,842
+     - 1.376
+     - `18-b0-freeze-and-bench.rst`
