@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: free-space synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -630,7 +630,7 @@ SIGNOFF_FLAGS  ?=
 A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv rc-compare area-growth
 B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-reseed b0-xor
 
-signoff: final
+signoff: free-space final
 	@failed=""; \
 	for target in $(A0_SCRIPTS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -642,10 +642,23 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every script and both sign-off runs passed"
 
+# FREE SPACE
+# A stage that writes its database to a full disk stops late in the run, so ci and signoff look first. A clean
+# build took 4.3 GB under make ci and 13 GB under make signoff (release run 31).
+FREE_GB ?= 8
+signoff: FREE_GB = 24
+
+free-space:
+	@mkdir -p build
+	@free=$$(df -Pk build/ | awk 'NR == 2 && $$4 ~ /^[0-9]+$$/ { print int($$4 / 1048576) }'); \
+	[ -n "$$free" ] || { echo "free-space: FAIL, df gave no figure for build/"; exit 1; }; \
+	if [ "$$free" -lt $(FREE_GB) ]; then echo "free-space: FAIL, $$free GB free for build/, $(FREE_GB) GB needed"; exit 1; fi; \
+	echo "free-space: $$free GB free for build/, $(FREE_GB) GB needed"
+
 # CONTINUOUS INTEGRATION
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
-ci: model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
+ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
     check-final clock-report b0-eco b0-equiv b0-reference b0-frozen
 
 # README PICTURES

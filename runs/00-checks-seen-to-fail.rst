@@ -94,3 +94,6 @@ Each of the project's own checks was run once on a bad input.
    * - B0 saturation monitor (``+test=saturation``)
      - the bench with the clip flags of appended regions left unset
      - "STATUS bit 4 is set although every clipped beat was offered before the last clear" (record 18)
+   * - free space (``make free-space``, first of ``make ci`` and ``make signoff``)
+     - ``FREE_GB=100000`` on a disk with 70 GB free
+     - "free-space: FAIL, 70 GB free for build/, 100000 GB needed", exit 2 from make
