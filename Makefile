@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: free-space synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -250,6 +250,14 @@ reset-sim: $(CHECK_DIR)/netlist.v
 equiv: $(CHECK_DIR)/equiv_netlist.v $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 	@$(call EQUIV_RUN,$(CHECK_DIR)/equiv,$(CHECK_DIR)/equiv_netlist.v,equiv $(CHECK_STAGE))
 
+# MUTANT PROOFS
+# Two control mutants of the sign-off run survive the bench because no port shows them. Property proofs of each
+# against the original, under the specification's clocks and reset lengths, keep that claim checked. The bad runs
+# weaken one assumption each and must find a difference.
+mutant-proofs:
+	python3 tests/formal/mutant_proofs.py --out $(BUILD)/mutant_proofs
+	python3 tests/formal/mutant_proofs.py --bad --out $(BUILD)/mutant_proofs
+
 # METAL-ONLY REVISION B0
 # The B0 sources are A0's with eco/b0.patch applied, in a copy under build/b0 that make rebuilds, so A0's RTL and
 # scripts stay as they are. The ECO itself is flow/eco_b0.tcl on A0's routed database.
@@ -303,6 +311,11 @@ b0-equiv: b0-tree
 	@test -f $(B0)/6_b0_equiv.v || { echo "b0-equiv: run b0-eco first"; exit 1; }
 	@$(call require,b0-equiv,$(A0_CHOICES))
 	RTL_LIST=$(B0_RTL_LIST) $(call EQUIV_RUN,$(B0)/equiv,$(B0)/6_b0_equiv.v,equiv b0,$(abspath $(A0_CHOICES)))
+
+# B0 MUTANT PROOFS
+b0-mutant-proofs: b0-tree
+	python3 $(B0_SRC)/tests/formal/mutant_proofs.py --out $(B0)/mutant_proofs
+	python3 $(B0_SRC)/tests/formal/mutant_proofs.py --bad --out $(B0)/mutant_proofs
 
 # B0 REFERENCE NETLIST
 # Sign-off's equivalence check compares B0's ECO netlist with files.synth. flow/b0_reference.py writes it from A0's
@@ -627,8 +640,8 @@ check-route: final
 # hand-off views of both. Every script runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes --release and --record to both sign-off runs.
 SIGNOFF_FLAGS  ?=
-A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv rc-compare area-growth
-B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-reseed b0-xor
+A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv mutant-proofs rc-compare area-growth
+B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-mutant-proofs b0-reseed b0-xor
 
 signoff: free-space final
 	@failed=""; \
@@ -659,7 +672,7 @@ free-space:
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report b0-eco b0-equiv b0-reference b0-frozen
+    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.

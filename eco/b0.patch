@@ -708,3 +708,30 @@ index b496a24..151190c 100644
        "backpressure": run_backpressure();
        "sram_stall":   run_sram_stall();
        "regions":      run_regions();
+diff --git a/tests/formal/window_miter.sv b/tests/formal/window_miter.sv
+--- a/tests/formal/window_miter.sv
++++ b/tests/formal/window_miter.sv
+@@ -13,6 +13,7 @@
+     input  wire        capture_armed,
+     input  wire        capture_done,
+     input  wire        framing_error,
++    input  wire        strain_clipped,
+     input  wire        win_rsp_valid,
+     input  wire [31:0] win_rsp_data
+ );
+@@ -121,6 +122,7 @@
+         .capture_armed  (capture_armed),
+         .capture_done   (capture_done),
+         .framing_error  (framing_error),
++        .strain_clipped (strain_clipped),
+         .win_req_valid  (win_req_valid[0]),
+         .win_req_core   (win_req_core[0]),
+         .win_req_bin    (win_req_bin[0]),
+@@ -161,6 +163,7 @@
+         .capture_armed  (capture_armed),
+         .capture_done   (capture_done),
+         .framing_error  (framing_error),
++        .strain_clipped (strain_clipped),
+         .win_req_valid  (win_req_valid[1]),
+         .win_req_core   (win_req_core[1]),
+         .win_req_bin    (win_req_bin[1]),
