@@ -97,3 +97,8 @@ Each of the project's own checks was run once on a bad input.
    * - free space (``make free-space``, first of ``make ci`` and ``make signoff``)
      - ``FREE_GB=100000`` on a disk with 70 GB free
      - "free-space: FAIL, 70 GB free for build/, 100000 GB needed", exit 2 from make
+   * - mutant proofs (``make mutant-proofs``, ``make b0-mutant-proofs``)
+     - the bad runs (ingress hold one cycle short, a one-cycle core reset); a 5 s time-out; a path without the formal
+       tools; the mutated line edited so that it no longer matches; induction depth 8
+     - counterexamples at steps 35 and 47, which the bad mode requires; "ran past 5 s"; "not installed"; "found 0
+       times, not once"; "UNKNOWN (sby exit 4)", each a FAIL (record 19)

@@ -358,3 +358,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - 1.376
      - `18-b0-freeze-and-bench.rst`
+   * - 32
+     - 6b6b09a, clean checkout, system Python only
+     - ``make ci`` (CI rehearsal); netlist and final DEF identical to run 31's
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - 110,842
+     - 1.376 (run 31's layout)
+     - `19-mutant-proofs-and-ci.rst`
