@@ -80,3 +80,14 @@ A CI rehearsal with the system's directories alone on the path (run 32, commit 6
 externally managed, so ``pip`` refused to install pytest and docutils. ``.ci/run`` now puts the missing modules into a
 virtual environment under ``build/`` that also sees the system's packages, and the rehearsal passed in 18.6 minutes.
 Its synthesized netlist and final DEF have the hashes of run 31's (``fce8b9f1d7a6`` and ``99bcfbc2b0b6``).
+
+The rehearsal of bb69c04 (run 33, the usual path, empty home folder), with the mutant proofs of both revisions in
+``make ci``, passed in 23.7 minutes:
+
+.. code-block:: text
+
+   free-space: 73 GB free for build/, 8 GB needed
+   MUTANT PROOFS PASS: 2 of 2
+   BAD RUNS PASS: 2 of 2
+   b0-frozen: PASS, signoff/paarl_se_b0_frozen.toml is the table of these layouts
+   real    23m43.575s

@@ -369,3 +369,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - 1.376 (run 31's layout)
      - `19-mutant-proofs-and-ci.rst`
+   * - 33
+     - bb69c04, clean checkout
+     - ``make ci`` (CI rehearsal) with the mutant proofs of both revisions, 23.7 minutes
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - 110,842
+     - 1.376 (run 31's layout)
+     - `19-mutant-proofs-and-ci.rst`
