@@ -91,3 +91,20 @@ The rehearsal of bb69c04 (run 33, the usual path, empty home folder), with the m
    BAD RUNS PASS: 2 of 2
    b0-frozen: PASS, signoff/paarl_se_b0_frozen.toml is the table of these layouts
    real    23m43.575s
+
+Run 34: the release run after these changes
+-------------------------------------------
+
+Commit 5c482bc, cloned afresh with an empty home folder, built with ``make signoff SIGNOFF_FLAGS=--release`` in 98
+minutes, the free-space check and both revisions' mutant proofs among its steps. The synthesized netlist, A0's final
+DEF and B0's DEF have run 31's hashes (``fce8b9f1d7a6``, ``99bcfbc2b0b6``, ``7c13672a516e``), and the figures are
+run 31's:
+
+.. code-block:: text
+
+   free-space: 85 GB free for build/, 24 GB needed
+   MUTANT PROOFS PASS: 2 of 2
+   BAD RUNS PASS: 2 of 2
+   SIGNOFF PASS paarl_se: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS paarl_se-b0: 31 passed; not applicable: rebuilt, levels, faults
+   make signoff: every script and both sign-off runs passed

@@ -380,3 +380,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - 1.376 (run 31's layout)
      - `19-mutant-proofs-and-ci.rst`
+   * - 34
+     - 5c482bc, clean checkout
+     - GDS, whole sign-off of A0 and B0 with ``--release`` and the mutant proofs, A0 SIGNOFF PASS, B0 SIGNOFF PASS
+     - +0.075 (B0 +0.082)
+     - 0
+     - +0.056 (B0 +0.056)
+     - 8 over the cut, none short
+     - 0
+     - 110,842
+     - 1.376
+     - `19-mutant-proofs-and-ci.rst`
