@@ -362,6 +362,78 @@ After A0, diffusion through li1 and licon stay fixed. B0 changes only mcon and m
 
 Spare flops that go into use join their nearest clock leaf and their lane's scan chain. The RTL change is a patch in ``eco/`` that make applies to a copy, and the change itself is a script on A0's routed database. The equivalence checker proves the ECO netlist equal to the patched RTL, and sign-off runs with the same limits and a ``[frozen]`` table for the base layers. A base-layer XOR against A0 shows no difference. A trial of the script is proved before A0 is signed off.
 
+Revision C0
+-----------
+
+C0 is an all-layer revision with B0's function that spends about a fifth less power. It keeps A0's outline, notch, pins and met5 strap ends, so it drops into the chip in A0's place, and nothing at its ports or registers changes: it runs B0's bench unchanged. Its goal is 255 mW at most of typical-corner power on the workload run, against 315.6 mW for A0 and B0 (run 31). The RTL and constraint changes are one patch on top of B0's, and the flow differences are settings of their own.
+
+Power budget
+~~~~~~~~~~~~
+
+The A0 figures are sign-off's instance power of run 31 at tt on the workload run. The C0 column is our aim for each class, from the changes below, before any layout. We keep the CORDIC change of the last row in reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - class
+     - A0 (mW)
+     - C0 aim (mW)
+     - change
+   * - SRAM, fixed figure
+     - 72.0
+     - 72.0
+     - none possible, 6 mW a macro by the requirements
+   * - SRAM view, clock pins
+     - 34.8
+     - 11.6
+     - gated SRAM clocks, one macro of three clocked in each lane
+   * - flip-flops
+     - 98.5
+     - 68
+     - history buffers, one row in 16 clocked
+   * - clock buffers
+     - 51.0
+     - 38
+     - leaves behind the row gates stop, tree cells sized to their loads
+   * - combinational
+     - 51.2
+     - 53
+     - row pointers and read multiplexers added
+   * - buffers, clock gates, delay cells
+     - 8.1
+     - 9
+     - 204 gates added
+   * - total
+     - 315.6
+     - 252
+     - 
+   * - reserve: CORDIC
+     - 33.4 in 7,712 flops
+     - about 20
+     - two micro-rotations a stage where placed timing at ss allows
+
+The margin of 3 mW is small against the uncertainty of the aims, so the clock network's share is measured by level (root, trunk and pads, clock gates, leaf buffers, flop clock pins) on A0 before the change and on C0 after it, and the reserve is spent if the sum of the first three changes falls short.
+
+Gated SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+Each lane reads one of its three macros in a cycle, yet all twelve are clocked every cycle, and the macro's view charges its clock pin the same whether it is selected or not. In C0 the memory wrapper feeds ``clk0`` through a ``clock_gate`` of its own, opened by ``scan_en`` in scan shift. Its enable is the macro's select without the advance term: the lane's pending beat addresses the macro, or a window read is waiting for it. That superset is formed from registers only, so the late advance term keeps its place on ``csb0``, where the macro's own setup judges it as in A0, while the gate's enable has most of a cycle against the early clock. In the workload run every beat is valid and advances, so the gate opens exactly for the macro that is read or written.
+
+The gate sits beside the macro's ``clk0`` pin and adds its insertion delay to the SRAM branch. The tree therefore reaches the gate earlier by that delay, and the lead of 0.3 to 0.7 ns at ss is still measured at ``clk0``, behind the gate. The enable is timed at the gate against that early clock. The budget of Baseline read holds unchanged for the read data, since ``dout0`` is still launched from ``clk0``.
+
+History buffers
+~~~~~~~~~~~~~~~
+
+The three histories of each lane (the window history of the mixed values, 16 x 40 bits, the lag window history, 16 x 70 bits, and the gauge step history with its flags, 16 x 19 bits) are shift registers in A0, so every valid beat clocks every tap. In C0 each is a circular buffer of 16 rows with a 4-bit row pointer. A valid beat that advances writes only the row under the pointer, through a ``clock_gate`` for that row, and moves the pointer on. The window sums read the oldest row, which is the row under the pointer before the write, and the gauge reads the row g beats back through a multiplexer addressed by the pointer less g. The flags over the gauge window are ORed over the rows younger than g.
+
+Function and latency are A0's: the buffer holds the same 16 values as the shift register, bins before the region start still count as zero through the existing full and count terms, and the pointer is reset and scanned like any other state. The read multiplexers add two levels of ``mux4`` (about 2.4 ns at ss) to stages that held only a subtraction or an addition. Where placed timing shows that they do not fit, the oldest row is read one beat ahead into a register, which is possible because that row is never written in the cycle before it is read.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps A0's shape: the trunk along the spine, a subtree up each channel, the ``cfg_clk`` padding at the hub and the early SRAM branches. C0 adds 12 SRAM gates and 192 row gates, each placed at its loads. A0's tree builder used ``clkbuf_4`` to ``clkbuf_16`` with a 0.2 ns slew aim, and pads and taps of ``clkbuf_16``. In C0 the leaf buffers are sized to their loads: no larger cell where a smaller one meets sign-off's 150 ps clock slew at tt and the project's own limits. The trunk, its taps and the pads keep ``clkbuf_16``, so that the pads still track the trunk across corners.
+
 Sizing parameter
 ----------------
 
