@@ -9,8 +9,18 @@ SC_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 
+# REVISION
+# A0 builds from rtl/ and constraints/. REVISION=c0 builds the all-layer revision C0 in build/c0, from the copy of
+# the sources with the B0 and C0 patches applied that make c0-tree writes. B0 is an ECO of A0 (its own targets).
+REVISION ?= a0
+C0       := build/c0
+C0_SRC   := $(C0)/src
+
 # FOLDERS
 BUILD   := build/$(DESIGN)
+ifeq ($(REVISION),c0)
+BUILD   := $(C0)
+endif
 RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
 LOGS    := $(BUILD)/logs
@@ -19,15 +29,21 @@ KIT     := $(BUILD)/kit
 
 # RTL
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_SOURCE := constraints
+ifeq ($(REVISION),c0)
+RTL_FILES  := $(sort $(wildcard $(C0_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(C0_SRC)/rtl/*.sv)))
+SDC_SOURCE := $(C0_SRC)/constraints
+endif
 
 # SETTINGS SHARED BY THE STAGES
 export DESIGN NUM_THREADS
 export RESULTS_DIR := $(abspath $(RESULTS))
 export REPORTS_DIR := $(abspath $(REPORTS))
 export FLOW_DIR    := $(abspath flow)
-export SDC_DIR     := $(abspath constraints)
-export SDC_FILE    := $(abspath constraints/func.sdc)
-export SDC_SCAN    := $(abspath constraints/scan_shift.sdc)
+export SDC_DIR     := $(abspath $(SDC_SOURCE))
+export SDC_FILE    := $(abspath $(SDC_SOURCE)/func.sdc)
+export SDC_SCAN    := $(abspath $(SDC_SOURCE)/scan_shift.sdc)
+export FLOW_REVISION := $(REVISION)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export LIB_SLOW    := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST    := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -74,7 +90,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: c0-tree c0-bench free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -185,6 +201,9 @@ model-test:
 # SIGN-OFF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ifeq ($(REVISION),c0)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_c0.toml
+endif
 
 function-check:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -437,6 +456,21 @@ b0-checks:
 	if [ -n "$$failed" ]; then echo "b0-checks: failed:$$failed"; exit 1; fi; \
 	echo "b0-checks: $(B0_CHECKS) pass"
 
+# REVISION C0
+# The C0 sources are B0's with c0/c0.patch applied on top, in a copy that make rebuilds. The stages and checks then
+# run with REVISION=c0 on that copy, in build/c0.
+c0-tree:
+	rm -rf $(C0_SRC)
+	mkdir -p $(C0_SRC)
+	cp -r rtl tb model tests doc constraints design.json $(C0_SRC)/
+	patch -d $(C0_SRC) -p1 --forward --no-backup-if-mismatch < eco/b0.patch
+	patch -d $(C0_SRC) -p1 --forward --no-backup-if-mismatch < c0/c0.patch
+	python3 $(C0_SRC)/model/gen_cases.py --quiet --output $(C0_SRC)/tests/cases
+	python3 eco/b0_design.py $(C0_SRC)
+
+c0-bench: c0-tree
+	$(SIGNOFF) run signoff/paarl_se_c0.toml --only lock,design,bench --out $(C0)/signoff/bench
+
 # FINAL CHECKS AND HAND-OFF
 # These read the final layout and build nothing, so a missing input fails them. They run on four threads, because
 # other work shares the machine.
@@ -509,9 +543,9 @@ check-final: $(SRAM_LEF)
 	test $$status -eq 0 || { echo "check-final: FAIL"; exit 1; }
 
 # HAND-OFF VIEWS
-# A0's views come from the final layout, and REVISION=b0 takes B0's from the ECO's database and constraints. The
-# timing models come from one session for each corner, and each mode's SDC from a session of its own.
-REVISION ?= a0
+# A0's and C0's views come from their final layouts, and REVISION=b0 takes B0's from the ECO's database and
+# constraints. The timing models come from one session for each corner, and each mode's SDC from a session of its
+# own.
 ifeq ($(REVISION),b0)
 HANDOFF_LAYOUT  := $(B0)/6_b0
 HANDOFF         := $(B0)/handoff
@@ -520,7 +554,7 @@ HANDOFF_LOG     := $(LOGS)/handoff_b0
 else
 HANDOFF_LAYOUT  := $(RESULTS)/6_final
 HANDOFF         := $(BUILD)/handoff
-HANDOFF_SDC_DIR := constraints
+HANDOFF_SDC_DIR := $(SDC_SOURCE)
 HANDOFF_LOG     := $(LOGS)/handoff
 endif
 HANDOFF_CORNERS := slow typical fast
