@@ -1,7 +1,7 @@
 Paarl-SE design review
 ======================
 
-The plan was read against the requirements alone, and concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept. DR-1 to DR-24 come from the first version of the plan and SR-1 to SR-5 from a second reading of the revised plan. The plan (Paarl-SE plan) and Paarl-SE interface carry every fix below.
+The plan was read against the requirements alone, and concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept. DR-1 to DR-24 come from the first version of the plan and SR-1 to SR-5 from a second reading of the revised plan. CR-1 to CR-4 come from a separate reading of the plan's Revision C0 section, made before the C0 RTL change, against A0's measured power. The plan (Paarl-SE plan) and Paarl-SE interface carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,23 @@ The plan was read against the requirements alone, and concrete cases were worked
      - serious
      - The core domain gets a synchronized copy of the configuration reset, which cancels the pending read and drops its response.
      - ``reset_cfg``
+   * - CR-1
+     - ``LANES`` = 2, any region longer than 16 bins. Each lane serves two cores in alternate cycles, so A0's histories are 32 deep with the cores interleaved (``DEPTH`` = 16 x ``CORES`` in ``window_sum`` and ``gauge``, and the gauge reads every second tap). A buffer of 16 rows with a 4-bit pointer returns the value written 16 beats ago, which is bin n-8 of the same core, so S(n) and LS(n) sum 8 bins from n = 16 on. The gauge read at the pointer less g takes the other core's step for every odd g.
+     - serious
+     - Each buffer has 16 x ``CORES`` rows and a pointer of 4 + log2(``CORES``) bits. The gauge reads the row ``CORES`` x g beats back and ORs the flags over the same core's rows, so the 192 row gates stay 192 at either setting.
+     - ``workload`` and ``gauge`` on the ``LANES`` = 2 build
+   * - CR-2
+     - The workload power aims sum to 252 mW with 3 mW of margin, but two of them cannot be met. Run 31's instance power gives 33.0 mW for the 8,252 history flops. One row in 16 clocked saves at most 30.9 mW, and the D pins of all 16 rows still follow the write bus (0.37 transitions a cycle in the workload), which keeps 1.4 mW, so the flops save about 29.6 mW against the 30.5 mW aimed. The read multiplexers need 2,560 ``mux4`` cells whose selects step with every beat (0.73 a cycle). The tt Liberty's internal energy on their select and output pins, the pin load of the pointer nets and 15 more D pins on each of the 516 write bits come to 5.0 mW before any wire, against 1.8 mW aimed for pointers and multiplexers together. The total is then at least 256 mW, over the 255 mW goal before wire or any prefetch register is counted.
+     - serious
+     - The budget now counts 7.5 mW for the multiplexers, pointer nets and write fan-out with their wire, and 29.6 mW saved in the history flops. The enable registers behind gates of their own (3.2 mW) are planned from the start. The CORDIC change stays out, because two micro-rotations need 8.6 ns against the 7.3 ns stage and would change the lane's latency.
+     - sign-off power goal (``power_mw`` at most 255) on the C0 ``workload`` run, the clock network and class split measured on A0 and C0
+   * - CR-3
+     - The clock-buffer aim (51.0 to 38 mW) rests on the leaves behind the row gates stopping. In run 31 the clock buffers behind the three history gates of the four lanes (459 cells of ``clkbuf_8`` and ``clkbuf_16``) draw 12.6 mW, so stopping 15 in 16 of them saves at most 11.8 mW. The tree that still reaches the 192 row-gate clock pins in every cycle takes part of that back. At least 1.2 mW, plus that tree, must come from sizing the other leaves, which the plan does not estimate.
+     - minor
+     - The clock aim is split into the leaves behind the row gates (11.8 mW at most) and resizing (2.5 mW), which A0's leaves allow, since their internal power per unit of load is about the same at every size.
+     - clock network power by level on A0 and C0
+   * - CR-4
+     - C0 keeps the lane latency, but the bench cannot see it. Paarl-SE interface gives the latency as about 45 cycles and not part of the interface, and the bench checks values, order and the 1,536-cycle region interval only. A C0 in which the prefetch fallback or the gauge's read multiplexer takes a stage of its own passes every run one cycle late.
+     - minor
+     - The cycle of the first strain beat after the first bin of a region is compared on the B0 and C0 RTL with the same case, outside the bench, and both figures go into the C0 run record.
+     - latency comparison of the ``workload`` trace on B0 and C0 RTL, C0 run record

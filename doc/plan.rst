@@ -370,7 +370,7 @@ C0 is an all-layer revision with B0's function that spends about a fifth less po
 Power budget
 ~~~~~~~~~~~~
 
-The A0 figures are sign-off's instance power of run 31 at tt on the workload run. The C0 column is our aim for each class, from the changes below, before any layout. We keep the CORDIC change of the last row in reserve.
+The A0 figures are sign-off's instance power of run 31 at tt on the workload run. The C0 column is our aim for each class from the changes below, before any layout, as revised by the review (CR-2, CR-3). It comes to about 253 mW, so the first three changes alone leave almost nothing against the goal and the fourth is planned from the start.
 
 .. list-table::
    :header-rows: 1
@@ -390,30 +390,28 @@ The A0 figures are sign-off's instance power of run 31 at tt on the workload run
      - gated SRAM clocks, one macro of three clocked in each lane
    * - flip-flops
      - 98.5
-     - 68
-     - history buffers, one row in 16 clocked
+     - 65.7
+     - history buffers, one row in 16 clocked (29.6 mW), and gated enable registers (3.2 mW)
    * - clock buffers
      - 51.0
-     - 38
-     - leaves behind the row gates stop, tree cells sized to their loads
+     - 36.7
+     - leaves behind the row gates stop (11.8 mW at most), tree cells sized to their loads (2.5 mW)
    * - combinational
      - 51.2
-     - 53
-     - row pointers and read multiplexers added
+     - 58.7
+     - read multiplexers, pointer nets and the write fan-out, 5 mW of cells and 2.5 mW of wire
    * - buffers, clock gates, delay cells
      - 8.1
-     - 9
-     - 204 gates added
+     - 8.9
+     - about 250 gates added
    * - total
      - 315.6
-     - 252
+     - 253.6
      - 
-   * - reserve: CORDIC
-     - 33.4 in 7,712 flops
-     - about 20
-     - two micro-rotations a stage where placed timing at ss allows
 
-The margin of 3 mW is small against the uncertainty of the aims, so the clock network's share is measured by level (root, trunk and pads, clock gates, leaf buffers, flop clock pins) on A0 before the change and on C0 after it, and the reserve is spent if the sum of the first three changes falls short.
+The clock network of A0 draws 49.7 mW, sign-off's clock figure: 33.4 mW in 1,538 leaf buffers (703 of them ``clkbuf_16``), 13.6 mW in 526 branch buffers, 1.6 mW in the trunk, taps and pads and 1.1 mW in 152 clock gates. The leaves' internal power per unit of load is about the same for ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, so resizing alone gains little. Most of the clock gain must come from the leaves behind the row gates. Repair buffers take 16.9 mW, and the 1,089 registers with a load enable, which are built as a multiplexer ahead of the scan flop and so are clocked every cycle, take 4.3 mW. The fourth change puts those registers behind clock gates of their own. Fewer CORDIC registers (two micro-rotations a stage) would change the lane's latency and need 8.6 ns against the 7.3 ns stage, so they stay out of C0.
+
+We measure every class on A0 before the change and on C0 after it, the clock network by level (trunk, taps and pads, branches, clock gates, leaves, flop clock pins), with a typical-corner session on each layout. If the sum still misses the goal, the breakdown names the next change.
 
 Gated SRAM clocks
 ~~~~~~~~~~~~~~~~~
@@ -425,14 +423,19 @@ The gate sits beside the macro's ``clk0`` pin and adds its insertion delay to th
 History buffers
 ~~~~~~~~~~~~~~~
 
-The three histories of each lane (the window history of the mixed values, 16 x 40 bits, the lag window history, 16 x 70 bits, and the gauge step history with its flags, 16 x 19 bits) are shift registers in A0, so every valid beat clocks every tap. In C0 each is a circular buffer of 16 rows with a 4-bit row pointer. A valid beat that advances writes only the row under the pointer, through a ``clock_gate`` for that row, and moves the pointer on. The window sums read the oldest row, which is the row under the pointer before the write, and the gauge reads the row g beats back through a multiplexer addressed by the pointer less g. The flags over the gauge window are ORed over the rows younger than g.
+The three histories of each lane (the window history of the mixed values, 40 bits wide, the lag window history, 70 bits, and the gauge step history with its flags, 19 bits) are shift registers of 16 x ``CORES`` taps in A0, so every valid beat clocks every tap. In C0 each is a circular buffer of 16 x ``CORES`` rows with a row pointer of 4 + log2(``CORES``) bits. A valid beat that advances writes only the row under the pointer, through a ``clock_gate`` for that row, and moves the pointer on. The window sums read the oldest row, which is the row under the pointer before the write. The gauge reads the row ``CORES`` x g beats back through a multiplexer addressed by the pointer, and ORs its flags over the rows of the same core that are younger than that. At ``LANES`` = 2 the cores alternate in the rows as they alternated in the taps (CR-1).
 
-Function and latency are A0's: the buffer holds the same 16 values as the shift register, bins before the region start still count as zero through the existing full and count terms, and the pointer is reset and scanned like any other state. The read multiplexers add two levels of ``mux4`` (about 2.4 ns at ss) to stages that held only a subtraction or an addition. Where placed timing shows that they do not fit, the oldest row is read one beat ahead into a register, which is possible because that row is never written in the cycle before it is read.
+Function and latency are A0's. The buffer holds the same values as the shift register, bins before the region start still count as zero through the existing full and count terms, and the pointer is reset and scanned like any other state. The read multiplexers add two levels of ``mux4`` (about 2.4 ns at ss) to stages that held only a subtraction or an addition. Where placed timing shows that they do not fit, the oldest row is read one beat ahead into a register, which is possible because that row is never written in the cycle before it is read. The locked bench does not see latency, so the cycle of the first strain beat of the same case is compared on the B0 and C0 RTL outside it (CR-4).
+
+Enable registers
+~~~~~~~~~~~~~~~~
+
+The settings banks, the window read data and a few control registers load on an enable, which synthesis builds as a multiplexer ahead of the scan flop, because the enable flops' scan twins are slow. In C0 each such group sits behind a ``clock_gate`` of its own, enabled by its load condition and opened by ``scan_en``, as the stage groups already are. The enable then meets the gate's setup instead of the flop's, which costs nothing on these registers, since none is on a critical path.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree keeps A0's shape: the trunk along the spine, a subtree up each channel, the ``cfg_clk`` padding at the hub and the early SRAM branches. C0 adds 12 SRAM gates and 192 row gates, each placed at its loads. A0's tree builder used ``clkbuf_4`` to ``clkbuf_16`` with a 0.2 ns slew aim, and pads and taps of ``clkbuf_16``. In C0 the leaf buffers are sized to their loads: no larger cell where a smaller one meets sign-off's 150 ps clock slew at tt and the project's own limits. The trunk, its taps and the pads keep ``clkbuf_16``, so that the pads still track the trunk across corners.
+The tree keeps A0's shape: the trunk along the spine, a subtree up each channel, the ``cfg_clk`` padding at the hub and the early SRAM branches. C0 adds 12 SRAM gates, 192 row gates at ``LANES`` = 4 and the enable-register gates, each placed at its loads. A0's tree builder used ``clkbuf_4`` to ``clkbuf_16`` with a 0.2 ns slew aim, and pads and taps of ``clkbuf_16``. In C0 the leaf buffers are sized to their loads: no larger cell where a smaller one meets sign-off's 150 ps clock slew at tt and the project's own limits. The trunk, its taps and the pads keep ``clkbuf_16``, so that the pads still track the trunk across corners.
 
 Sizing parameter
 ----------------
