@@ -18,6 +18,12 @@ export PNR_TIMING_HOOK := $(abspath tools/timing_hook.tcl)
 RCX_EXE      ?= openroad
 RCX_CMD       = $(RCX_EXE) -exit -no_init
 
+# POWER BREAKDOWN
+# The sign-off run's activity file sets each pin's toggle rate and duty with a timer command that the layout tool
+# lacks, and OpenROAD cannot read the layout tool's database, so the breakdown runs in OpenROAD on the DEF.
+POWER_EXE    ?= openroad
+POWER_CMD     = $(POWER_EXE) -exit -no_init
+
 # PICTURES
 # The layout tool draws nothing, so pictures come from OpenROAD reading the DEF.
 IMAGE_EXE    ?= openroad
