@@ -859,7 +859,10 @@ close $chains
 parasitics b0
 
 # TIMING
-puts $report "reseed select, worst setup slack at ss (ns)"
+# The B0 figures below come from this session's own extraction, which reads about a quarter more capacitance than
+# the final SPEF that sign-off and make b0-reseed read, so the report calls them estimates.
+puts $report "reseed select, worst setup slack at ss (ns): A0 on A0's final SPEF; B0 an estimate on this session's\
+    extraction of the ECO database, which reads more capacitance than the final SPEF (make b0-reseed gives B0 on it)"
 foreach lane $lanes {
     lassign [dict get $after $lane] select holdoff
     puts $report [format "  lane %s  A0 %s  B0 %s through %s" $lane [dict get $before $lane] \
@@ -867,7 +870,8 @@ foreach lane $lanes {
 }
 puts $report "saturation flag setup slack [path_slack [$saturated getName]/D] ns at its D"
 puts $report "status read setup slack [path_slack [$read_mux getName]/X] ns through the read mux"
-puts $report "design worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+puts $report "design worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns\
+    (estimates on this session's extraction)"
 report_checks -corner slow -path_delay max -through [get_pins [[lindex [dict get $after [lindex $lanes 0]] 0] getName]/X] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $eco_reports/eco_b0_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_reports/eco_b0_drv.txt
