@@ -134,11 +134,35 @@ proc pad_until {name load sinks target locations} {
 
 # SRAM CLOCK PINS
 # The macros come off the clock before the tree, which would balance them with the registers, and hang on taps
-# of their own afterwards.
+# of their own afterwards. Where a macro's clock gate drives clk0 (C0), the gate's clock pin is what moves, and
+# the gate goes beside clk0, just outside the macro's halo, so that the lead is still set at clk0.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
+set sram_loads {}
+dict for {lane macros} $lane_macros {
+    foreach macro $macros {
+        set load [$macro findITerm clk0]
+        set gated [$load getNet]
+        if {$gated ne "NULL" && $gated ne $clock_net} {
+            set gate [lindex [lmap term [$gated getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+            set load [$gate findITerm CLK]
+            set pin_box [[$macro findITerm clk0] getBBox]
+            set macro_box [$macro getBBox]
+            set halo [ord::microns_to_dbu 10.5]
+            if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+                set x [expr {[$macro_box xMin] - $halo - [[$gate getMaster] getWidth]}]
+            } else {
+                set x [expr {[$macro_box xMax] + $halo}]
+            }
+            $gate setLocation $x [$pin_box yMin]
+            $gate setPlacementStatus PLACED
+        }
+        dict set sram_loads [$macro getName] $load
+    }
+}
+set sram_load_list [dict values $sram_loads]
 foreach term [$clock_net getITerms] {
-    if {[[$term getInst] getMaster] eq [$db findMaster $sram_master]} {
+    if {$term in $sram_load_list} {
         $term disconnect
     }
 }
@@ -212,7 +236,7 @@ foreach term [$clock_net getITerms] {
 # copied, because the metal-only revision joins spare flops to the tracker's own gated leaf. Leaves aim at 0.2 ns
 # of slew at the registers at ss: aims of 0.13, 0.2 and 0.3 ns built 3,078, 1,966 and 1,641 tree cells, and 0.3 ns
 # gave 196 ps at tt, over sign-off's 150 ps.
-clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -max_slew 0.2 -max_skew 0.15 -no_gate_clones
+clock_tree_synthesis -buf_list $tree_builder_cells -root_buf $trunk_cell -max_slew 0.2 -max_skew 0.15 -no_gate_clones
 
 # SRAM TAPS
 # Each lane's three macros hang on a tap fed straight from the trunk node in its channel, with a small tree of
@@ -223,7 +247,7 @@ dict for {lane macros} $lane_macros {
     set y [expr {$lane < 2 ? $north_tap_y : $south_tap_y}]
     set net [clock_buffer clk_tap_sram$lane [list [expr {$channel - 20}] $y] [dict get $trunk_nodes $channel]]
     foreach macro $macros {
-        [$macro findITerm clk0] connect $net
+        [dict get $sram_loads [$macro getName]] connect $net
     }
     dict set sram_taps $lane $net
 }
@@ -233,6 +257,29 @@ clock_tree_synthesis -clk_nets [lmap net [dict values $sram_taps] { $net getName
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# SRAM GATE BALANCE
+# Behind their gates the three macros of a column spread by 0.43 ns at ss, which no lead within the 0.4 ns
+# window can hold. Where a revision gates the macro clocks, each early gate is padded until its clk0 comes within
+# 0.05 ns of the column's latest.
+if {$sram_gate_balance} {
+    dict for {lane net} $sram_taps {
+        set sinks [tree_sinks $net]
+        set latest [tcl::mathfunc::max {*}[lmap term $sinks { mean_arrival [list $term] slow }]]
+        foreach term $sinks {
+            set gate ""
+            foreach driver [[$term getNet] getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set gate [$driver getInst]
+                }
+            }
+            if {$latest - [mean_arrival [list $term] slow] < 0.1} continue
+            lassign [centre $gate] x y
+            pad_until clk_sram_balance$lane [get_pins [$gate getName]/CLK] [list $term] [expr {$latest - 0.05}] \
+                [lrepeat 8 [list $x $y]]
+        }
+    }
+}
 
 # SRAM OFFSET
 # The macro clock pins run ahead of the mean register arrival, which lengthens the half-cycle read. The third macro

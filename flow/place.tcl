@@ -148,7 +148,7 @@ foreach box [lrange $density_limits 0 3] {
 set spine_limits {}
 foreach box $density_limits index [lsearch -all $density_limits *] {
     set limit [odb::dbBlockage_create $block {*}$box]
-    $limit setMaxDensity [expr {$index < 4 ? 40 : 50}]
+    $limit setMaxDensity [expr {$index < 4 ? $strip_density : $spine_density}]
     lappend spine_limits $limit
 }
 

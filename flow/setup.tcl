@@ -69,3 +69,13 @@ proc scan_twin {name} {
     }
     return ""
 }
+
+# REVISION SETTINGS
+# A0's placement densities and clock-tree cells, which C0's settings file replaces where it differs.
+set strip_density 40
+set spine_density 50
+set tree_builder_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set sram_gate_balance 0
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "c0"} {
+    source $::env(FLOW_DIR)/c0_settings.tcl
+}
