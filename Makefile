@@ -44,6 +44,7 @@ export SDC_DIR     := $(abspath $(SDC_SOURCE))
 export SDC_FILE    := $(abspath $(SDC_SOURCE)/func.sdc)
 export SDC_SCAN    := $(abspath $(SDC_SOURCE)/scan_shift.sdc)
 export FLOW_REVISION := $(REVISION)
+REVISION_SETTINGS := $(if $(filter c0,$(REVISION)),flow/c0_settings.tcl)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export LIB_SLOW    := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST    := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -90,7 +91,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: c0-tree c0-bench free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: signoff-c0 c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -118,7 +119,7 @@ synth: $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.v,$(SYNTH_CMD))
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/floorplan.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl
 
 floorplan: synth $(SRAM_LEF)
@@ -126,7 +127,7 @@ floorplan: synth $(SRAM_LEF)
 	    $(PNR_CMD) flow/floorplan.tcl && $(PNR_CMD) flow/scan_swap.tcl && $(PNR_CMD) flow/pdn.tcl)
 
 # PLACEMENT
-PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/place.tcl flow/scan_stitch.tcl \
                flow/spares.tcl flow/picture.tcl
 
 place: floorplan
@@ -135,14 +136,14 @@ place: floorplan
 	    PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png $(IMAGE_CMD) flow/picture.tcl)
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/tracker_spares.tcl
+CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/cts.tcl flow/tracker_spares.tcl
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def,$(PNR_CMD) flow/cts.tcl)
 
 # ROUTING
 # Global routing and its repair, the gate on the router's capacity, then detailed routing in a second session.
-ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl flow/route.tcl flow/detail_route.tcl flow/tracker_spares.tcl \
+ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl $(REVISION_SETTINGS) flow/route.tcl flow/detail_route.tcl flow/tracker_spares.tcl \
                flow/congestion.py tools/route_gate.sh
 
 route: cts
@@ -153,7 +154,7 @@ route: cts
 # The stream takes every cell and macro from the kit's GDS, placed and wired as the routed DEF gives them.
 GDS_LIBRARIES = $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 LAYER_MAP     = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-FINAL_INPUTS  = $(RESULTS)/5_route.def $(SDC_FILE) flow/setup.tcl flow/final.tcl flow/extract.tcl \
+FINAL_INPUTS  = $(RESULTS)/5_route.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/final.tcl flow/extract.tcl \
                 flow/final_timing.tcl flow/gds.py flow/picture.tcl
 
 # $(1) DEF, $(2) SPEF, $(3) corner, $(4) extraction rules
@@ -216,7 +217,7 @@ early-check: place
 # placed design. The checks do not build the stage, and a missing database fails them.
 CHECK_STAGE    ?= 6_final
 CHECK_DB       ?= $(RESULTS)/$(CHECK_STAGE).odb
-CHECK_DIR      ?= build/netcheck/$(CHECK_STAGE)
+CHECK_DIR      ?= $(if $(filter c0,$(REVISION)),$(C0),build)/netcheck/$(CHECK_STAGE)
 SCAN_REPORT    ?= $(REPORTS)/scan_chains.txt
 NETLIST_MODELS  = $(CELL_MODELS) $(KIT_MODELS)
 SIM_TIMEOUT    := 600
@@ -273,9 +274,11 @@ equiv: $(CHECK_DIR)/equiv_netlist.v $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 # Two control mutants of the sign-off run survive the bench because no port shows them. Property proofs of each
 # against the original, under the specification's clocks and reset lengths, keep that claim checked. The bad runs
 # weaken one assumption each and must find a difference.
+MUTANT_PROOFS := $(if $(filter c0,$(REVISION)),$(C0_SRC)/,)tests/formal/mutant_proofs.py
+
 mutant-proofs:
-	python3 tests/formal/mutant_proofs.py --out $(BUILD)/mutant_proofs
-	python3 tests/formal/mutant_proofs.py --bad --out $(BUILD)/mutant_proofs
+	python3 $(MUTANT_PROOFS) --out $(BUILD)/mutant_proofs
+	python3 $(MUTANT_PROOFS) --bad --out $(BUILD)/mutant_proofs
 
 # METAL-ONLY REVISION B0
 # The B0 sources are A0's with eco/b0.patch applied, in a copy under build/b0 that make rebuilds, so A0's RTL and
@@ -471,6 +474,37 @@ c0-tree:
 c0-bench: c0-tree
 	$(SIGNOFF) run signoff/paarl_se_c0.toml --only lock,design,bench --out $(C0)/signoff/bench
 
+# C0 drops into A0's place: its abstract must have A0's outline and pins, and its floorplan A0's met5 strap ends,
+# which are the supply feed points that both sign-off configurations read. Obstructions and antenna figures follow
+# the inside and may differ.
+C0_ABSTRACT_INPUTS = build/paarl_se/handoff/$(DESIGN).lef build/paarl_se/6_final.def $(C0)/handoff/$(DESIGN).lef \
+                     $(C0)/6_final.def $(C0)/2_floorplan.def
+
+# $(1) C0 abstract, $(2) report
+abstract_compare = python3 flow/abstract_compare.py --reference-lef build/paarl_se/handoff/$(DESIGN).lef --lef $(1) \
+    --reference-def build/paarl_se/6_final.def --def $(C0)/6_final.def --report $(2)
+
+c0-abstract:
+	@$(call require,c0-abstract,$(C0_ABSTRACT_INPUTS))
+	@mkdir -p $(C0)/reports
+	@$(call abstract_compare,$(C0)/handoff/$(DESIGN).lef,$(C0)/reports/abstract_compare.txt)
+	@python3 flow/power_sources.py --def $(C0)/2_floorplan.def --out $(C0)/reports/power_sources.toml
+	@cmp -s $(C0)/reports/power_sources.toml signoff/paarl_se_power.toml || \
+	    { echo "c0-abstract: FAIL, C0's met5 strap ends differ from signoff/paarl_se_power.toml"; exit 1; }
+	@echo "c0-abstract: PASS, A0's outline, pins and met5 strap ends"
+
+# The comparison seen to fail: C0's abstract with one pin's port moved by 0.1 um.
+c0-abstract-bad:
+	@$(call require,c0-abstract-bad,$(C0_ABSTRACT_INPUTS))
+	@mkdir -p $(C0)/bad
+	@awk '/^  PIN s_bin_tvalid$$/ { pin = 1 } pin && $$1 == "RECT" && !done { $$3 = sprintf("%.2f", $$3 + 0.1); done = 1 } \
+	    { print }' $(C0)/handoff/$(DESIGN).lef > $(C0)/bad/$(DESIGN).lef
+	@if $(call abstract_compare,$(C0)/bad/$(DESIGN).lef,$(C0)/bad/abstract_compare.txt) > /dev/null; then \
+	    echo "c0-abstract-bad: FAIL, the comparison passed a moved pin"; exit 1; fi
+	@grep -q '^FAIL pin s_bin_tvalid shapes' $(C0)/bad/abstract_compare.txt || \
+	    { cat $(C0)/bad/abstract_compare.txt; echo "c0-abstract-bad: FAIL, not failed on the moved pin"; exit 1; }
+	@echo "c0-abstract-bad: the comparison fails on the moved pin of s_bin_tvalid"
+
 # FINAL CHECKS AND HAND-OFF
 # These read the final layout and build nothing, so a missing input fails them. They run on four threads, because
 # other work shares the machine.
@@ -643,7 +677,7 @@ handoff-bad: $(SRAM_LIB) $(SRAM_LEF)
 # One session for each corner and mode on the final database and the flow's SPEF of that corner, set beside the
 # timing reports of the sign-off run in SIGNOFF_OUT. A pair of figures may differ by 2% of the core period. A
 # session that stops leaves no table, which fails the comparison.
-SIGNOFF_OUT      ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT      ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
 TIMING_COMPARE   ?= $(BUILD)/timing_compare
 # 2% of each mode's clock period (9.615 ns in func, 40 ns in scan_shift)
 TIMING_TOLERANCE := func=0.192 scan_shift=0.8
@@ -663,6 +697,23 @@ timing-compare:
 	@python3 flow/timing_compare.py --signoff $(SIGNOFF_OUT) --flow $(TIMING_COMPARE) \
 	    $(addprefix --corner ,$(SIGNOFF_CORNERS)) --mode func --mode scan_shift $(addprefix --tolerance ,$(TIMING_TOLERANCE)) \
 	    --report $(TIMING_COMPARE)/timing_compare.txt
+
+# POWER BREAKDOWN
+# Workload power by class, clock level and unit, from a typical-corner session on the final layout with the
+# activity and typical parasitics of the sign-off run in SIGNOFF_OUT, whose power figure it is set beside.
+POWER_TABLES := $(REPORTS)/power
+
+power-breakdown:
+	@$(call require,power-breakdown,$(FINAL_DEF) $(SIGNOFF_OUT)/activity/activity.tcl \
+	    $(SIGNOFF_OUT)/parasitics/tt_025C_1v80.spef $(SIGNOFF_OUT)/report.json)
+	@mkdir -p $(POWER_TABLES) $(LOGS)
+	@BREAKDOWN_DEF=$(abspath $(FINAL_DEF)) BREAKDOWN_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/tt_025C_1v80.spef \
+	    BREAKDOWN_ACTIVITY=$(abspath $(SIGNOFF_OUT))/activity/activity.tcl BREAKDOWN_SRAM_LIB=$(KIT_SRAM_LIB) \
+	    BREAKDOWN_OUT=$(abspath $(POWER_TABLES)) $(POWER_CMD) flow/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1 || \
+	    { tail -20 $(LOGS)/power_breakdown.log; echo "power-breakdown: FAIL, log in $(LOGS)/power_breakdown.log"; exit 1; }
+	@python3 flow/power_breakdown.py --tables $(POWER_TABLES) --signoff-report $(SIGNOFF_OUT)/report.json \
+	    --label "$(REVISION), $(FINAL_DEF)" > $(REPORTS)/power_breakdown.txt
+	@cat $(REPORTS)/power_breakdown.txt
 
 # ROUTE CHECK
 # Unrouted nets fail, and so do router violations and negative slack unless the pending list carries them.
@@ -686,14 +737,33 @@ signoff: free-space final
 	$(SIGNOFF) run signoff/paarl_se_b0.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off-b0"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory handoff REVISION=b0 || failed="$$failed handoff-b0"; \
+	$(MAKE) --no-print-directory signoff-c0 || failed="$$failed c0"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every script and both sign-off runs passed"
+	echo "make signoff: every script and the three sign-off runs passed"
+
+# C0 is built from synthesis in build/c0, with the same scripts and the whole sign-off run of its own
+# configuration, then its views, its power breakdown and its abstract against A0's, which needs A0's views.
+C0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv mutant-proofs rc-compare area-growth
+
+signoff-c0: free-space
+	@$(MAKE) --no-print-directory c0-tree > /dev/null
+	@$(MAKE) --no-print-directory final REVISION=c0
+	@failed=""; \
+	for target in $(C0_SCRIPTS); do $(MAKE) --no-print-directory $$target REVISION=c0 || failed="$$failed $$target"; done; \
+	$(SIGNOFF) run signoff/paarl_se_c0.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off-c0"; \
+	for target in timing-compare power-breakdown handoff; do \
+	    $(MAKE) --no-print-directory $$target REVISION=c0 || failed="$$failed $$target-c0"; done; \
+	test -s build/paarl_se/handoff/$(DESIGN).lef || $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	for target in c0-abstract c0-abstract-bad; do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff-c0: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-c0: every script and the C0 sign-off run passed"
 
 # FREE SPACE
 # A stage that writes its database to a full disk stops late in the run, so ci and signoff look first. A clean
 # build took 4.3 GB under make ci and 13 GB under make signoff (release run 31).
 FREE_GB ?= 8
-signoff: FREE_GB = 24
+signoff: FREE_GB = 32
+signoff-c0: FREE_GB = 16
 
 free-space:
 	@mkdir -p build
