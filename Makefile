@@ -613,8 +613,7 @@ handoff_session = $(2) $(HANDOFF_SETTINGS) $(PNR_CMD) flow/handoff.tcl > $(1) 2>
 HANDOFF_CHECKS = abstract:: $(foreach corner,$(HANDOFF_CORNERS),model:$(corner): parasitics:$(corner):) \
                  supplies:: $(foreach mode,$(HANDOFF_MODES),sdc::$(mode))
 readback = report=$(abspath $(1))/readback.txt; mkdir -p $(1)/readback; failed=0; checks=0; \
-    { echo "Views in $(abspath $(1)), read against $(abspath $(HANDOFF_LAYOUT)).def."; \
-      echo "Not read: $(DESIGN).gds, a copy of the merged GDS."; } > $$report; \
+    echo "Views in $(abspath $(1)), read against $(abspath $(HANDOFF_LAYOUT)).def." > $$report; \
     for check in $(HANDOFF_CHECKS); do \
         view=$${check%%:*}; corner=$$(echo $$check | cut -d: -f2); mode=$$(echo $$check | cut -d: -f3); \
         log=$(2)_$$view$${corner:+_$$corner}$${mode:+_$$mode}.log; \
@@ -626,10 +625,24 @@ readback = report=$(abspath $(1))/readback.txt; mkdir -p $(1)/readback; failed=0
             echo "$$view $$corner$$mode: FAIL, not read, the session stopped, log in $$log" >> $$report; \
         fi; \
     done; \
+    $(readback_layout); \
     if [ $$failed -gt 0 ]; then echo "READBACK FAIL: $$failed of $$checks checks" >> $$report; \
     else echo "READBACK PASS: $$checks checks" >> $$report; fi; \
     cat $$report; \
     test $$failed -eq 0
+
+# The GDS against the abstract in pins, labels and outline, and the abstract placed in a small top whose router must
+# reach every pin from a top pin just outside the edge that the pin faces. Part of readback, with its variables.
+readback_layout = for check in gds pin_access; do \
+        log=$(2)_$$check.log; lines=$$(grep -cE '^[^ ].*: (PASS|FAIL)' $$report); checks=$$((checks + 1)); \
+        if [ $$check = gds ]; then python3 flow/gds_readback.py --gds $(1)/$(DESIGN).gds --lef $(1)/$(DESIGN).lef \
+            --map $(LAYER_MAP) --top $(DESIGN) --report $$report; \
+        else CHECK_VIEWS=$(abspath $(1)) CHECK_REPORT=$$report CHECK_WORK=$(abspath $(1))/readback \
+            NUM_THREADS=$(CHECK_THREADS) $(PNR_CMD) flow/pin_access.tcl; fi > $$log 2>&1 || failed=$$((failed + 1)); \
+        if [ $$(grep -cE '^[^ ].*: (PASS|FAIL)' $$report) -eq $$lines ]; then \
+            echo "$$(echo $$check | tr _ ' '): FAIL, not read, the script stopped, log in $$log" >> $$report; \
+        fi; \
+    done
 
 handoff: $(SRAM_LIB) $(SRAM_LEF)
 	@$(call require,handoff,$(HANDOFF_INPUTS))
@@ -650,16 +663,27 @@ handoff: $(SRAM_LIB) $(SRAM_LEF)
 
 # The read-back seen to fail: a copy of the views with one pin taken out of the abstract, one net out of the slow
 # SPEF and one port renamed in the functional SDC. It passes when exactly the checks that read those files fail.
+# The abstract also has one notch pin buried under an obstruction, and the GDS has one label taken out, one pin
+# moved, one pin on the next metal up and the bounding box for the L, each of which must be named by its check.
 HANDOFF_BAD        := $(HANDOFF)/bad
-HANDOFF_BAD_CHECKS := abstract model_slow model_typical model_fast parasitics_slow sdc_func
+HANDOFF_BAD_CHECKS := abstract model_slow model_typical model_fast parasitics_slow sdc_func gds pin_access
+HANDOFF_BAD_GDS    := --unlabel s_bin_tlast --move 'm_strain_tdata[0]' --relayer s_axil_rvalid
+HANDOFF_BAD_FAULTS := 'gds:pin s_bin_tlast has no label' 'gds:pin m_strain_tdata.0. on met3 is at' \
+                      'gds:pin s_axil_rvalid is on met3' 'gds:outline differs' 'pin access:s_bin_tdata.0.'
 
 handoff-bad: $(SRAM_LIB) $(SRAM_LEF)
 	@$(call require,handoff-bad,$(HANDOFF_VIEWS))
 	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
 	@for view in $(notdir $(HANDOFF_VIEWS)); do ln -s ../$$view $(HANDOFF_BAD)/$$view; done
 	@rm $(HANDOFF_BAD)/$(DESIGN).lef $(HANDOFF_BAD)/$(DESIGN)_slow.spef $(HANDOFF_BAD)/$(DESIGN)_func.sdc
+	@rm $(HANDOFF_BAD)/$(DESIGN).gds
 	awk '/^  PIN s_bin_tvalid$$/ { skip = 1 } !skip { print } /^  END s_bin_tvalid$$/ { skip = 0 }' \
-	    $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/$(DESIGN).lef
+	    $(HANDOFF)/$(DESIGN).lef | \
+	awk '$$1 == "PIN" { inside = $$2 == "s_bin_tdata[0]" } inside && $$1 == "LAYER" { layer = $$2 } \
+	    inside && $$1 == "RECT" { box = sprintf("RECT %.3f %.3f %.3f %.3f ;", $$2 - 0.5, $$3 - 0.5, $$4 + 0.5, $$5 + 0.5) } \
+	    { print } /^  OBS/ { print "    LAYER " layer " ;"; print "      " box }' > $(HANDOFF_BAD)/$(DESIGN).lef
+	python3 tests/handoff/make_bad_gds.py --gds $(HANDOFF)/$(DESIGN).gds --top $(DESIGN) --map $(LAYER_MAP) \
+	    $(HANDOFF_BAD_GDS) --out $(HANDOFF_BAD)/$(DESIGN).gds
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	    $(HANDOFF)/$(DESIGN)_slow.spef > $(HANDOFF_BAD)/$(DESIGN)_slow.spef
 	sed '0,/get_ports {m_strain_tready}/s//get_ports {m_strain_tready_n}/' \
@@ -671,7 +695,12 @@ handoff-bad: $(SRAM_LIB) $(SRAM_LEF)
 	expected=$$(echo $(HANDOFF_BAD_CHECKS) | tr ' ' '\n' | sort | tr '\n' ' '); \
 	if [ "$$failed" != "$$expected" ]; then \
 	    echo "handoff-bad: FAIL, failed checks: $$failed, expected: $$expected"; exit 1; fi; \
-	echo "handoff-bad: the read-back failed exactly $$expected"
+	for fault in $(HANDOFF_BAD_FAULTS); do \
+	    awk -v check="$${fault%%:*}" '$$0 ~ "^" check ": " { on = 1; next } /^[^ ]/ { on = 0 } on' \
+	        $(HANDOFF_BAD)/readback.txt | grep -q -- "$${fault#*:}" || \
+	        { echo "handoff-bad: FAIL, no fault of $${fault%%:*} matches $${fault#*:}"; exit 1; }; \
+	done; \
+	echo "handoff-bad: the read-back failed exactly $$expected, and named every fault of the GDS and the buried pin"
 
 # TIMING AGAINST SIGN-OFF
 # One session for each corner and mode on the final database and the flow's SPEF of that corner, set beside the

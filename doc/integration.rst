@@ -498,7 +498,7 @@ At the edges the block reaches the outline as follows (run 11 layout):
 
 The block brings no halo of its own. The chip sets its placement halo around the block as for any hard macro, and on the west and east edges the halo must keep the chip's rails off the block's rail ends. The 10 um halos around the SRAMs and the soft blockages at the channel mouths are internal to the block.
 
-The notch pins lie 0.28 um (met2) and 0.40 um (met3) inside the notch edges, and the range-transform block's wires must reach them across that gap. The abstract keeps the gap open, and the hand-off found no shape of the block in it. No chip router has been run against the abstract yet, so pin access at the notch is judged from the shapes alone.
+The notch pins lie 0.28 um (met2) and 0.40 um (met3) inside the notch edges, and the range-transform block's wires must reach them across that gap. The abstract keeps the gap open, and the hand-off found no shape of the block in it. The pin-access trial of the hand-off (section Hand-off views) routes a top to these pins across the gap.
 
 Fill and density
 ----------------
@@ -575,7 +575,8 @@ Run 28 built both sets, from A0's final layout and from the B0 ECO database made
 * The models already carry the functional derates (5% on every cell, 10% on the SRAM), so the chip must not derate the block again.
 * The models leave out the exceptions that end at a pin, so they time ``scan_out`` in functional use, where nothing samples it.
 * Every SPEF comes from OpenROAD's extraction with sign-off's cut resistances, so the slow and fast views equal sign-off's parasitics.
-* The GDS is a copy of the merged GDS and is not read back.
+
+The read-back also holds the GDS against the abstract and routes a small top to every pin. In the GDS, each pin of the abstract, signal and supply, must have shapes on the pin purpose of its layer (met2 69/16, met3 70/16) equal to its port rectangles and covered by drawn metal, with a label of its name on the layer's label purpose (69/5, 70/5) inside them, and the outline on the DIEAREA layer (235/4) must equal the L of the abstract. In the pin-access trial the abstract alone is placed in a top die 31.28 um larger on every side, with a top pin of the same layer 2 um beyond the edge that each block pin faces, the notch edges included, and the router routes the 347 nets on met1 to met4. The trial fails on an unrouted net, an open or any router marker. It routes only these short stubs and no supply. In run 36 the GDS of A0 passed and the trial failed, because the abstract's obstructions reach 0.24 um below the south edge on every layer, which buries the 131 south pins on met2 (run record 21). With the met2 obstruction started at the outline, in a scratch copy of the hand-off script, all 347 nets routed without a marker. Such an abstract no longer shows the met2 and met3 via pads under the stripe ends, which reach 0.185 and 0.165 um below the south edge, so the chip must keep its wires that far off that edge.
 
 Revision B0
 -----------

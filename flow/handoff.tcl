@@ -64,6 +64,19 @@ if {$view eq "layout"} {
             }
         }
     }
+    # Pins on the outer edges stand on the outline, but the rails overhang the north and south edges, so a layer
+    # with pins on the south edge starts its obstruction at the outline.
+    set south_layers {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box yMin] == $bottom} {
+                    lappend south_layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
     set strips {}
     dict for {layer edges} $open_west {
         if {[llength [lsort -unique $edges]] != 1} {
@@ -148,6 +161,9 @@ if {$view eq "layout"} {
         if {[dict exists $strips $layer]} {
             lassign [dict get $strips $layer] sx0 sy0 sx1 sy1
             if {$sy1 == $top} { set west_end $sx0 } else { set south_top $sy0 }
+        }
+        if {$layer in $south_layers} {
+            set y0 [micron $bottom]
         }
         lappend obstruction "${indent}RECT  $x0 $y0 [micron $west_end] $y1 ;"
         lappend obstruction "${indent}RECT  [micron $west_end] $y0 $x1 [micron $south_top] ;"
