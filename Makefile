@@ -91,7 +91,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: signoff-c0 c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: signoff-c0 c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -644,6 +644,17 @@ readback_layout = for check in gds pin_access; do \
         fi; \
     done
 
+# Each model against a timing session of the block at its corner, on the SPEF of the hand-off that the model is
+# written from. A session that stops leaves a table without its end line, which fails the comparison.
+# block_sessions: $(1) stem of the logs; model_compare: $(1) folder of the models
+block_sessions = mkdir -p $(HANDOFF)/compare; for corner in $(HANDOFF_CORNERS); do \
+    COMPARE_PHASE=ports COMPARE_CORNER=$$corner COMPARE_DB=$(abspath $(HANDOFF_LAYOUT)).odb COMPARE_SDC=$(abspath $(HANDOFF_SDC_DIR))/func.sdc \
+    COMPARE_SPEF=$(abspath $(HANDOFF))/$(DESIGN)_$$corner.spef COMPARE_OUT=$(abspath $(HANDOFF))/compare/block_$$corner.tsv \
+    NUM_THREADS=$(CHECK_THREADS) sh -c '$(PNR_CMD) flow/model_compare.tcl && COMPARE_PHASE=inputs $(PNR_CMD) flow/model_compare.tcl' \
+    > $(1)_$$corner.log 2>&1 || tail -3 $(1)_$$corner.log; done
+model_compare = python3 flow/model_compare.py --report $(1)/model_compare.txt --table $(1)/model_compare.tsv \
+    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(1)/$(DESIGN)_$(corner).lib:$(HANDOFF)/compare/block_$(corner).tsv)
+
 handoff: $(SRAM_LIB) $(SRAM_LEF)
 	@$(call require,handoff,$(HANDOFF_INPUTS))
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF) $(LOGS)
@@ -660,6 +671,8 @@ handoff: $(SRAM_LIB) $(SRAM_LEF)
 	@$(call require,handoff,$(HANDOFF_VIEWS))
 	@ls -l $(HANDOFF_VIEWS)
 	@$(call readback,$(HANDOFF),$(HANDOFF_LOG)_check)
+	@$(call block_sessions,$(HANDOFF_LOG)_compare)
+	@$(call model_compare,$(HANDOFF))
 
 # The read-back seen to fail: a copy of the views with one pin taken out of the abstract, one net out of the slow
 # SPEF and one port renamed in the functional SDC. It passes when exactly the checks that read those files fail.
@@ -701,6 +714,31 @@ handoff-bad: $(SRAM_LIB) $(SRAM_LEF)
 	        { echo "handoff-bad: FAIL, no fault of $${fault%%:*} matches $${fault#*:}"; exit 1; }; \
 	done; \
 	echo "handoff-bad: the read-back failed exactly $$expected, and named every fault of the GDS and the buried pin"
+	@$(MAKE) --no-print-directory handoff-bad-model
+
+# The model comparison seen to fail: the slow model with every delay of m_strain_tvalid 2% shorter, which makes its
+# late clock-to-output arcs about 0.15 ns kinder than the block. It passes when the faults that this adds to those
+# of the real models are exactly those arcs.
+HANDOFF_BAD_MODEL := $(HANDOFF)/bad_model
+
+handoff-bad-model:
+	@$(call require,handoff-bad-model,$(HANDOFF)/model_compare.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare/block_$(corner).tsv))
+	@rm -rf $(HANDOFF_BAD_MODEL); mkdir -p $(HANDOFF_BAD_MODEL)
+	@for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do ln -s ../$(DESIGN)_$$corner.lib $(HANDOFF_BAD_MODEL)/; done
+	awk '/^ *pin\(/ { tvalid = /"m_strain_tvalid"/ } tvalid && /cell_(rise|fall)\(/ { table = 1 } table && /}/ { table = 0 } \
+	    table && /"/ { line = $$0; $$0 = ""; while (match(line, /[0-9]+\.[0-9]+/)) { \
+	    $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) * 0.98); \
+	    line = substr(line, RSTART + RLENGTH) } $$0 = $$0 line } { print }' \
+	    $(HANDOFF)/$(DESIGN)_slow.lib > $(HANDOFF_BAD_MODEL)/$(DESIGN)_slow.lib
+	@if $(call model_compare,$(HANDOFF_BAD_MODEL)) > /dev/null; then \
+	    echo "handoff-bad-model: FAIL, the comparison passed on the kinder model"; exit 1; fi
+	@grep '^  FAIL' $(HANDOFF)/model_compare.txt | sort > $(HANDOFF_BAD_MODEL)/faults_real.txt; \
+	grep '^  FAIL' $(HANDOFF_BAD_MODEL)/model_compare.txt | sort > $(HANDOFF_BAD_MODEL)/faults_bad.txt; \
+	comm -13 $(HANDOFF_BAD_MODEL)/faults_real.txt $(HANDOFF_BAD_MODEL)/faults_bad.txt > $(HANDOFF_BAD_MODEL)/faults_added.txt; \
+	cat $(HANDOFF_BAD_MODEL)/faults_added.txt; tail -1 $(HANDOFF_BAD_MODEL)/model_compare.txt; \
+	if [ ! -s $(HANDOFF_BAD_MODEL)/faults_added.txt ] || grep -qv ' m_strain_tvalid max ' $(HANDOFF_BAD_MODEL)/faults_added.txt; then \
+	    echo "handoff-bad-model: FAIL, the kinder model added other faults than the m_strain_tvalid arcs"; exit 1; fi; \
+	echo "handoff-bad-model: the comparison failed on exactly the m_strain_tvalid arcs made kinder"
 
 # TIMING AGAINST SIGN-OFF
 # One session for each corner and mode on the final database and the flow's SPEF of that corner, set beside the

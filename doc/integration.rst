@@ -542,7 +542,7 @@ SRAM power is what the view and the specification's 6 mW per SRAM give, so the b
 Hand-off views
 --------------
 
-``make handoff`` writes A0's views from the final layout into ``build/paarl_se/handoff``, and ``make handoff REVISION=b0`` writes B0's from the ECO database and B0's constraints into ``build/b0/handoff``. The target builds no layout, so a missing database, GDS or parasitics file stops it. It then reads each view back as the top would and fails on any fault, and ``make handoff-bad`` shows that read-back failing on views with one fault each.
+``make handoff`` writes A0's views from the final layout into ``build/paarl_se/handoff``, and ``make handoff REVISION=b0`` writes B0's from the ECO database and B0's constraints into ``build/b0/handoff``. The target builds no layout, so a missing database, GDS or parasitics file stops it. It then reads each view back as the top would, holds each timing model against the block's own timing, and fails on any fault. ``make handoff-bad`` shows the read-back failing on views with one fault each and the comparison failing on a model with one arc made kinder.
 
 .. list-table::
    :header-rows: 1
@@ -572,11 +572,70 @@ Hand-off views
 Run 28 built both sets, from A0's final layout and from the B0 ECO database made from it, and both read-backs passed (``make signoff``; the record of the hand-off views is run record 14). Note these points when using the views:
 
 * The timing models are written without the driving cells of the constraints, so the chip's drivers time the ports.
-* The models already carry the functional derates (5% on every cell, 10% on the SRAM), so the chip must not derate the block again.
-* The models leave out the exceptions that end at a pin, so they time ``scan_out`` in functional use, where nothing samples it.
 * Every SPEF comes from OpenROAD's extraction with sign-off's cut resistances, so the slow and fast views equal sign-off's parasitics.
 
 The read-back also holds the GDS against the abstract and routes a small top to every pin. In the GDS, each pin of the abstract, signal and supply, must have shapes on the pin purpose of its layer (met2 69/16, met3 70/16) equal to its port rectangles and covered by drawn metal, with a label of its name on the layer's label purpose (69/5, 70/5) inside them, and the outline on the DIEAREA layer (235/4) must equal the L of the abstract. In the pin-access trial the abstract alone is placed in a top die 31.28 um larger on every side, with a top pin of the same layer 2 um beyond the edge that each block pin faces, the notch edges included, and the router routes the 347 nets on met1 to met4. The trial fails on an unrouted net, an open or any router marker. It routes only these short stubs and no supply. In run 36 the GDS of A0 passed and the trial failed, because the abstract's obstructions reach 0.24 um below the south edge on every layer, which buries the 131 south pins on met2 (run record 21). With the met2 obstruction started at the outline, in a scratch copy of the hand-off script, all 347 nets routed without a marker. Such an abstract no longer shows the met2 and met3 via pads under the stripe ends, which reach 0.185 and 0.165 um below the south edge, so the chip must keep its wires that far off that edge.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one Liberty cell, written from the functional constraints on that corner's parasitics. Its arcs count from the clock edge at the block's clock pin and include the block's clock insertion delay, so the chip must time the block with propagated clocks. Under an ideal clock the timer takes the model's clock tree delay off every arc, and the port budgets then no longer hold.
+
+* The models carry the functional derates (5% early and late on every cell and wire, 10% on the SRAM) in their checks and in their clock tree, clock-to-output and input-to-output delays. The chip must not derate the block again.
+* The models carry no clock uncertainty. The chip adds its own, which includes the 0.1 ns window between ``clk`` and ``cfg_clk`` of section Clocks.
+* The final stage writes slow and fast parasitics only, so the typical model is written on the typical SPEF that the hand-off extracts.
+* The models hold functional use only. Scan shift is timed by ``paarl_se_scan_shift.sdc`` on the netlist and by the tester figures of Paarl-SE interface, Scan.
+
+``make handoff`` holds every port arc of each model against a timing session of the block on the same layout and corner, with the functional constraints, that corner's SPEF, propagated clocks and the same derates: the setup and hold of every input and the clock-to-output time of every output, early and late, for rising and falling data. Both sides state an arc from the clock edge at the block's clock pin and from a transition at the data pin equal to the one that the constraints' driving cell gives there, and both leave the clock uncertainty out. The comparison fails where a model is kinder than the block by more than 10 ps, and it lists every arc that is more pessimistic by more than 5% of its clock period. Run 35 compared 1,256 arcs at each corner of A0 and of B0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - model kinder than the block, at most (ps)
+     - model more pessimistic, at most (ps)
+   * - ss 1.60 V 100 C
+     - 6.1 (``s_axil_wdata[15]`` setup)
+     - 10.0 (``m_strain_tdata[34]``, early clock to output)
+   * - tt 1.80 V 25 C
+     - 3.1 (``m_strain_tdata[36]``, late clock to output)
+     - 6.7 (``m_strain_tdata[39]``, early clock to output)
+   * - ff 1.95 V -40 C
+     - 3.0 (``s_axil_wdata[12]`` setup)
+     - 3.8 (``m_strain_tdata[45]``, early clock to output)
+
+The figures of A0 and B0 agree to 0.1 ps. The input-to-output arcs from the reset pins are not compared.
+
+Exceptions at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+A model cannot carry the exceptions of the constraints that start or end at a pin, nor the mode's case analysis. The chip's functional constraints must therefore apply them at the block's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block pins
+     - the block's functional constraints
+     - the model
+     - the chip's functional constraints
+   * - ``scan_out[5:0]``
+     - false path to the pins, because nothing samples them in functional use
+     - clock-to-output arcs from ``clk`` (bits 0 to 4) and ``cfg_clk`` (bit 5)
+     - a false path from these pins, or their loads timed as from any output
+   * - ``scan_en``, ``scan_mode``
+     - held at 0 by case analysis
+     - no arc
+     - both pins held at 0 by case analysis, because every arc of the model assumes it
+   * - ``scan_in[5:0]``
+     - false path from the pins
+     - no arc
+     - nothing
+   * - ``rst_n``, ``cfg_rst_n``
+     - asynchronous, no hold check, and every path from the pin bounded by one period of its clock with the clock latency ignored
+     - no setup or hold arc, and input-to-output arcs to ``s_bin_tready`` and ``m_strain_tvalid`` (``rst_n``) and to ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` (``cfg_rst_n``)
+     - the pins taken as asynchronous, with no setup or hold requirement, because the block's own sign-off checks the bound behind the pins
+
+The bound on the reset pins is no setup check at the pin, and a setup arc written from it counted the block's clock insertion delay in. In run 35 such an arc let ``rst_n`` and ``cfg_rst_n`` arrive 5.2 ns later at ss than the block's bound allows, so the models now leave the reset pins without checks. The bound on the unwrap loop's registers and the skew window between the clock ports act inside the block and need nothing at the pins.
 
 Revision B0
 -----------

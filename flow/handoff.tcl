@@ -188,6 +188,9 @@ if {$view eq "layout"} {
 # into the fast model as well and hide hold misses at the top.
 } elseif {$view eq "model"} {
     set corner $::env(HANDOFF_CORNER)
+    if {$::env(PNR_TIMING_HOOK) ne ""} {
+        source $::env(PNR_TIMING_HOOK)
+    }
     set libraries [dict create slow $::env(LIB_SLOW) typical $::env(LIB_TYPICAL) fast $::env(LIB_FAST)]
     read_liberty [dict get $libraries $corner]
     read_liberty $::env(SRAM_LIB)
@@ -205,7 +208,224 @@ if {$view eq "layout"} {
     read_mode $model_sdc [file join $handoff ${design}_$corner.spef]
     file delete $model_sdc
 
-    write_timing_model -library_name ${design}_$corner -cell_name $design [file join $handoff ${design}_$corner.lib]
+    # DERATES
+    # The design-wide derates of the SDC, which every cell and wire of the clock tree and of the port paths
+    # carries. Any other derate line must name its cells, like the SRAM's, whose arcs start no port path.
+    set derates {}
+    foreach line $lines {
+        if {![regexp {^\s*set_timing_derate\s} $line]} continue
+        if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side factor]} {
+            dict set derates $side $factor
+        } elseif {![regexp {^\s*set_timing_derate\s+-cell_delay\s+-(early|late)\s+[0-9.]+\s+\$\w+\s*$} $line]} {
+            error "the model cannot carry this derate: [string trim $line]"
+        }
+    }
+    if {[dict size $derates] != 2} {
+        error "the SDC sets no design-wide early and late derate"
+    }
+
+    # RESET PINS
+    # A reset pin's paths into the registers are bounded by a path delay that ignores the clock latency, which a
+    # setup arc of the model cannot say, so its checks are taken out of the model below and its arcs to the
+    # outputs stay.
+    set reset_pins {}
+    foreach line $lines {
+        set pattern {^\s*set_max_delay\s+-ignore_clock_latency\s+\S+\s+-from\s+\[get_ports\s+([^]]+)\]\s*$}
+        if {[regexp $pattern $line -> ports]} {
+            lappend reset_pins {*}[lmap port [get_ports $ports] { get_full_name $port }]
+        }
+    }
+
+    set model [file join $handoff ${design}_$corner.lib]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+    # DELAY ARCS
+    # The model's delay arcs (clock tree, clock to output and input to output) come without the derates, while
+    # its checks carry them, so every delay table is scaled here: the early one of each pair of arcs and the
+    # minimum clock tree by the early derate, the others by the late one. Transition tables are not derated.
+    set channel [open $model]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set groups {}
+    set depth 0
+    set pin ""
+    set index -1
+    foreach line $lines {
+        incr index
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+            set pin $name
+        }
+        if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            set start $index
+            set start_depth $depth
+            set related ""
+            set type combinational
+            set first ""
+        }
+        regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+        regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+        if {[info exists start] && $first eq "" && [regexp {^\s*values\("([-0-9.eE+]+)} $line -> value]} {
+            set first $value
+        }
+        incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+        if {[info exists start] && $depth == $start_depth} {
+            dict lappend groups [list $pin $related $type] [list $start $index $first]
+            unset start
+        }
+    }
+    # CHECKS AT THE INPUT PINS
+    # The writer times the first cell behind an input pin with the transition at the pin, as if no wire lay
+    # between them, and the slower transition at the end of a long wire is lost. Each check's dependence on the
+    # data transition is therefore taken from the timer:
+    # at each index of the data transition, with the clock pins at one index of theirs, the timer's figure
+    # replaces the table's and the whole column moves with it. The dependence on the clock transition stays the
+    # writer's, which the timer matches.
+    set templates {}
+    foreach line $lines {
+        if {[regexp {^\s*cell\s*\(} $line]} break
+        regexp {^\s*lu_table_template\((\w+)\)} $line -> template
+        if {[regexp {^\s*(variable_[12])\s*:\s*(\w+)} $line -> key value] ||
+            [regexp {^\s*(index_[12])\("([^"]*)"\)} $line -> key value]} {
+            dict set templates $template $key [split $value ,]
+        }
+    }
+    set clock_of {}
+    foreach clock [all_clocks] {
+        dict set clock_of [get_full_name [lindex [get_property $clock sources] 0]] [get_name $clock]
+    }
+    set checks {}
+    set data_index {}
+    dict for {key members} $groups {
+        lassign $key pin related type
+        if {$type ni {setup_rising hold_rising} || ![dict exists $clock_of $related] || $pin in $reset_pins} continue
+        foreach member $members {
+            lassign $member start end
+            for {set index $start} {$index <= $end} {incr index} {
+                if {![regexp {^\s*(rise|fall)_constraint\((\w+)\)\s*\{} [lindex $lines $index] -> edge template]} continue
+                set table [dict get $templates $template]
+                if {[dict get $table variable_1] ne "related_pin_transition" ||
+                    [dict get $table variable_2] ne "constrained_pin_transition"} {
+                    error "$pin: template $template is not indexed by clock and data transition"
+                }
+                set rows {}
+                while {[incr index] <= $end && ![regexp {^\s*\}} [lindex $lines $index]]} {
+                    lappend rows $index
+                }
+                if {[dict exists $data_index $pin] && [dict get $data_index $pin] ne [dict get $table index_2]} {
+                    error "$pin: its check tables differ in their data transitions"
+                }
+                dict set data_index $pin [dict get $table index_2]
+                set kind [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+                lappend checks [list $pin [dict get $clock_of $related] $kind $edge \
+                    [dict get $table index_1] $rows]
+            }
+        }
+    }
+    set clock_index [lsort -unique [lmap check $checks { lindex $check 4 3 }]]
+    if {[llength $clock_index] != 1} {
+        error "the check tables do not share their fourth clock transition: $clock_index"
+    }
+    proc pin_check {pin edge clock check} {
+        set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $clock] \
+            -path_delay [expr {$check eq "setup" ? "max" : "min"}] -endpoint_path_count 1 -group_path_count 1000 \
+            -sort_by_slack]
+        foreach end $ends {
+            if {[get_property [get_property $end endpoint] is_port] || [$end is_path_delay]} continue
+            set points [get_property $end points]
+            set delay [expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}]
+            set capture [expr {[$end target_clk_arrival] - [$end target_clk_time] -
+                [[[$end target_clk_path] start_path] arrival]}]
+            if {$check eq "setup"} {
+                return [expr {($delay + [$end margin] - $capture) * 1e9}]
+            }
+            return [expr {($capture + [$end margin] - $delay) * 1e9}]
+        }
+        return ""
+    }
+    set shifts {}
+    for {set step 0} {$step < [llength [lindex [dict values $data_index] 0]]} {incr step} {
+        foreach port [dict keys $clock_of] {
+            set_input_transition $clock_index [get_ports $port]
+        }
+        dict for {pin values} $data_index {
+            set_input_transition [lindex $values $step] [get_ports $pin]
+        }
+        foreach check $checks {
+            lassign $check pin clock kind edge - rows
+            set figure [pin_check $pin $edge $clock $kind]
+            if {$figure eq ""} continue
+            regexp {"([^"]*)"} [lindex $lines [lindex $rows 3]] -> row
+            dict set shifts $check $step [expr {$figure - [lindex [split $row ,] $step]}]
+        }
+    }
+    set largest 0.0
+    dict for {check columns} $shifts {
+        foreach index [lindex $check 5] {
+            regexp {^([^"]*)"([^"]*)"(.*)$} [lindex $lines $index] -> head row tail
+            set values [split $row ,]
+            dict for {step shift} $columns {
+                lset values $step [format %.5f [expr {[lindex $values $step] + $shift}]]
+                set largest [expr {max($largest, abs($shift))}]
+            }
+            lset lines $index "$head\"[join $values ,]\"$tail"
+        }
+    }
+    puts "model $corner: [dict size $shifts] check tables timed again at the data transitions, largest change\
+        [format %.4f $largest] ns"
+
+    set scaled {}
+    set removed {}
+    dict for {key members} $groups {
+        lassign $key pin related type
+        if {$pin in $reset_pins && [regexp {^(setup|hold|recovery|removal)_} $type]} {
+            lappend removed {*}$members
+            continue
+        }
+        switch -- $type {
+            min_clock_tree_path { set sides early }
+            max_clock_tree_path { set sides late }
+            rising_edge - falling_edge - combinational {
+                if {[llength $members] != 2} {
+                    error "$pin has [llength $members] $type arcs from $related, expected an early and a late one"
+                }
+                set members [lsort -real -index 2 $members]
+                set sides {early late}
+            }
+            default { continue }
+        }
+        foreach member $members side $sides {
+            lassign $member start end
+            lappend scaled [list $start $end [dict get $derates $side]]
+        }
+    }
+    foreach group $scaled {
+        lassign $group start end factor
+        set table ""
+        for {set index $start} {$index <= $end} {incr index} {
+            set line [lindex $lines $index]
+            if {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table]} continue
+            if {$table ni {cell_rise cell_fall} || ![regexp {"} $line]} continue
+            set pieces [lmap piece [regexp -all -inline {"[^"]*"|[^"]+} $line] {
+                if {[string index $piece 0] ne "\""} {
+                    set piece
+                } else {
+                    string cat \" [join [lmap value [split [string trim $piece \"] ,] {
+                        format %.5f [expr {$value * $factor}]
+                    }] ,] \"
+                }
+            }]
+            lset lines $index [join $pieces ""]
+        }
+    }
+    foreach group [lsort -integer -decreasing -index 0 $removed] {
+        lassign $group start end
+        set lines [lreplace $lines $start $end]
+    }
+    set channel [open $model w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+    puts "model $corner: [llength $scaled] delay arcs scaled by the derates [dict get $derates early] and\
+        [dict get $derates late], [llength $removed] checks on [join $reset_pins { and }] taken out"
 
 # MODE CONSTRAINTS
 # Each mode's SDC is written as the timer holds it on this layout, with the reference pins of the port budgets
