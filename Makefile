@@ -91,7 +91,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: signoff-c0 c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -505,6 +505,39 @@ c0-abstract-bad:
 	    { cat $(C0)/bad/abstract_compare.txt; echo "c0-abstract-bad: FAIL, not failed on the moved pin"; exit 1; }
 	@echo "c0-abstract-bad: the comparison fails on the moved pin of s_bin_tvalid"
 
+# LANE LATENCY
+# A wrapper around the unchanged bench counts the core cycles from a region's first bin to its first strain beat in
+# the workload run, on the B0 and C0 copies. The histories and clock gates must add no cycle, which the bench cannot
+# see, so C0 must come out exactly LATENCY_CUT cycles shorter than B0.
+LATENCY := build/latency
+
+# C0 takes CORDIC iterations 8 to 15 two to a stage, 13 stages where B0 has 17
+LATENCY_CUT ?= 4
+
+# $(1) label, $(2) source copy
+latency_sim = $(SIM_RUN) --top latency_tb $$(ls $(2)/rtl/*.sv | grep '_pkg\.sv$$') $$(ls $(2)/rtl/*.sv | grep -v '_pkg\.sv$$') \
+    $(2)/tb/paarl_se_tb.sv tests/latency/latency_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
+    +test=workload +cases=$(2)/tests/cases +label=$(1) > $(LATENCY)/$(1).log 2>&1
+
+# $(1) label
+latency_figure = sed -n 's/^LATENCY $(1): first bin at cycle [0-9]*, first strain at cycle [0-9]*, \([0-9]*\) cycles$$/\1/p' \
+    $(LATENCY)/$(1).log
+
+.PHONY: latency
+latency: b0-tree c0-tree
+	@mkdir -p $(LATENCY)
+	@timeout $(SIM_TIMEOUT) $(call latency_sim,B0,$(B0_SRC)) || { $(call sim_failed,latency B0,$(LATENCY)/B0.log); }
+	@timeout $(SIM_TIMEOUT) $(call latency_sim,C0,$(C0_SRC)) || { $(call sim_failed,latency C0,$(LATENCY)/C0.log); }
+	@for label in B0 C0; do \
+	    $(call sim_passed,$(LATENCY)/$$label.log,BENCH PASS) || { $(call sim_failed,latency $$label,$(LATENCY)/$$label.log); }; \
+	    grep "^LATENCY $$label:" $(LATENCY)/$$label.log; \
+	done
+	@b0=$$($(call latency_figure,B0)); c0=$$($(call latency_figure,C0)); \
+	[ -n "$$b0" ] && [ -n "$$c0" ] || { echo "latency: FAIL, no latency line in $(LATENCY)/B0.log or C0.log"; exit 1; }; \
+	[ $$c0 -eq $$(( b0 - $(LATENCY_CUT) )) ] || \
+	    { echo "latency: FAIL, C0 takes $$c0 cycles and B0 $$b0, expected $(LATENCY_CUT) fewer"; exit 1; }; \
+	echo "latency: PASS, C0 takes $$c0 cycles and B0 $$b0, $(LATENCY_CUT) fewer"
+
 # FINAL CHECKS AND HAND-OFF
 # These read the final layout and build nothing, so a missing input fails them. They run on four threads, because
 # other work shares the machine.
@@ -572,7 +605,8 @@ check-final: $(SRAM_LEF)
 	@$(call require,check-final,$(FINAL_DEF) $(RESULTS)/2_floorplan.def)
 	@mkdir -p $(REPORTS)
 	@python3 flow/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(RESULTS)/2_floorplan.def \
-	    --lef $(CELL_LEF) --lef $(SRAM_LEF) --settings flow/setup.tcl > $(REPORTS)/check_final.txt 2>&1; \
+	    --lef $(CELL_LEF) --lef $(SRAM_LEF) --settings flow/setup.tcl --pending signoff/pending \
+	    --key check-final-$(REVISION) > $(REPORTS)/check_final.txt 2>&1; \
 	status=$$?; cat $(REPORTS)/check_final.txt; \
 	test $$status -eq 0 || { echo "check-final: FAIL"; exit 1; }
 
@@ -810,7 +844,7 @@ signoff: free-space final
 
 # C0 is built from synthesis in build/c0, with the same scripts and the whole sign-off run of its own
 # configuration, then its views, its power breakdown and its abstract against A0's, which needs A0's views.
-C0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv mutant-proofs rc-compare area-growth
+C0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency rc-compare area-growth
 
 signoff-c0: free-space
 	@$(MAKE) --no-print-directory c0-tree > /dev/null
@@ -843,7 +877,11 @@ free-space:
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs
+    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency c0-route
+
+# C0's flow in CI runs from synthesis through detailed routing, on the copy that c0-bench has just written.
+c0-route:
+	@$(MAKE) --no-print-directory route REVISION=c0
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.

@@ -165,7 +165,7 @@ The plan was read against the requirements alone, and concrete cases were worked
    * - CR-2
      - The workload power aims sum to 252 mW with 3 mW of margin, but two of them cannot be met. Run 31's instance power gives 33.0 mW for the 8,252 history flops. One row in 16 clocked saves at most 30.9 mW, and the D pins of all 16 rows still follow the write bus (0.37 transitions a cycle in the workload), which keeps 1.4 mW, so the flops save about 29.6 mW against the 30.5 mW aimed. The read multiplexers need 2,560 ``mux4`` cells whose selects step with every beat (0.73 a cycle). The tt Liberty's internal energy on their select and output pins, the pin load of the pointer nets and 15 more D pins on each of the 516 write bits come to 5.0 mW before any wire, against 1.8 mW aimed for pointers and multiplexers together. The total is then at least 256 mW, over the 255 mW goal before wire or any prefetch register is counted.
      - serious
-     - The budget now counts 7.5 mW for the multiplexers, pointer nets and write fan-out with their wire, and 29.6 mW saved in the history flops. The enable registers behind gates of their own (3.2 mW) are planned from the start. Once the first C0 layouts had met the goal by 1.3 mW only, the CORDIC change was taken as well, in iterations 10 to 15, where two micro-rotations fit a stage.
+     - The budget now counts 7.5 mW for the multiplexers, pointer nets and write fan-out with their wire, and 29.6 mW saved in the history flops. The enable registers behind gates of their own (3.2 mW) are planned from the start. Once the first C0 layouts had met the goal by 1.3 mW only, the CORDIC change was taken as well, in iterations 8 to 15, where two micro-rotations fit a stage.
      - sign-off power goal (``power_mw`` at most 255) on the C0 ``workload`` run, the clock network and class split measured on A0 and C0
    * - CR-3
      - The clock-buffer aim (51.0 to 38 mW) rests on the leaves behind the row gates stopping. In run 31 the clock buffers behind the three history gates of the four lanes (459 cells of ``clkbuf_8`` and ``clkbuf_16``) draw 12.6 mW, so stopping 15 in 16 of them saves at most 11.8 mW. The tree that still reaches the 192 row-gate clock pins in every cycle takes part of that back. At least 1.2 mW, plus that tree, must come from sizing the other leaves, which the plan does not estimate.
@@ -175,5 +175,5 @@ The plan was read against the requirements alone, and concrete cases were worked
    * - CR-4
      - C0 keeps the lane latency, but the bench cannot see it. Paarl-SE interface gives the latency as about 45 cycles and not part of the interface, and the bench checks values, order and the 1,536-cycle region interval only. A C0 in which the prefetch fallback or the gauge's read multiplexer takes a stage of its own passes every run one cycle late.
      - minor
-     - The cycle of the first strain beat after the first bin of a region is compared on the B0 and C0 RTL with the same case, outside the bench, and both figures go into the C0 run record. The histories and gates add no cycle, and the CORDIC change takes three cycles out on purpose.
-     - latency comparison of the ``workload`` trace on B0 and C0 RTL, C0 run record
+     - ``make latency`` wraps the unchanged bench and counts the cycles from the first bin of a region to its first strain beat on the B0 and C0 RTL with the same case: 40 and 36. The histories and gates add no cycle, and the CORDIC change takes four cycles out on purpose, which the check requires.
+     - ``make latency``

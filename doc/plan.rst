@@ -411,7 +411,7 @@ The A0 figures are sign-off's instance power of run 31 at tt on the workload run
 
 The clock network of A0 draws 49.7 mW, sign-off's clock figure: 33.4 mW in 1,538 leaf buffers (703 of them ``clkbuf_16``), 13.6 mW in 526 branch buffers, 1.6 mW in the trunk, taps and pads and 1.1 mW in 152 clock gates. The leaves' internal power per unit of load is about the same for ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, so resizing alone gains little. Most of the clock gain must come from the leaves behind the row gates. Repair buffers take 16.9 mW, and the 1,089 registers with a load enable, which are built as a multiplexer ahead of the scan flop and so are clocked every cycle, take 4.3 mW. The fourth change puts those registers behind clock gates of their own.
 
-The first C0 layouts met the goal by only 1.3 mW and left the lane tiles at 67% against the 65% bar, because the read multiplexers and gates add about 3% of cells to an outline that cannot grow. The fifth change therefore takes fewer CORDIC registers. In iterations 10 to 15 the y path is 18 bits or less, and two iterations took 8.0 ns of logic and wire at placement, against the 8.6 ns estimated above for the wide ones. Those six iterations are taken two to a stage, so each CORDIC has 14 stages instead of 17 and the lane drops 298 flops. The values are unchanged, since only registers go. The lane's datapath becomes 27 stages and its latency three cycles shorter, still about 45 cycles as Paarl-SE interface states, and the alignment delay of the phase branch stays at 4 stages.
+The first C0 layouts met the goal by only 1.3 mW and left the lane tiles at 67% against the 65% bar, because the read multiplexers and gates add about 3% of cells to an outline that cannot grow. The fifth change therefore takes fewer CORDIC registers. In iterations 8 to 15 the y path is 20 bits or less, and two iterations took about 8 ns of logic and wire at placement, against the 8.6 ns estimated above for the wide ones, and met timing after the tree. Those eight iterations are taken two to a stage, so each CORDIC has 13 stages instead of 17. The values are unchanged, since only registers go. The lane's datapath becomes 26 stages and its latency four cycles shorter (36 cycles from a region's first bin to its first strain beat, against 40 in B0, by ``make latency``), and the alignment delay of the phase branch stays at 4 stages.
 
 We measure every class on A0 before the change and on C0 after it, the clock network by level (trunk, taps and pads, branches, clock gates, leaves, flop clock pins), with a typical-corner session on each layout. If the sum still misses the goal, the breakdown names the next change.
 
@@ -427,7 +427,7 @@ History buffers
 
 The three histories of each lane (the window history of the mixed values, 40 bits wide, the lag window history, 70 bits, and the gauge step history with its flags, 19 bits) are shift registers of 16 x ``CORES`` taps in A0, so every valid beat clocks every tap. In C0 each is a circular buffer of 16 x ``CORES`` rows with a row pointer of 4 + log2(``CORES``) bits. A valid beat that advances writes only the row under the pointer, through a ``clock_gate`` for that row, and moves the pointer on. The window sums read the oldest row, which is the row under the pointer before the write. The gauge reads the row ``CORES`` x g beats back through a multiplexer addressed by the pointer, and ORs its flags over the rows of the same core that are younger than that. At ``LANES`` = 2 the cores alternate in the rows as they alternated in the taps (CR-1).
 
-Function and latency are A0's. The buffer holds the same values as the shift register, bins before the region start still count as zero through the existing full and count terms, and the pointer is reset and scanned like any other state. The read multiplexers add two levels of ``mux4`` (about 2.4 ns at ss) to stages that held only a subtraction or an addition. Where placed timing shows that they do not fit, the oldest row is read one beat ahead into a register, which is possible because that row is never written in the cycle before it is read. The locked bench does not see latency, so the cycle of the first strain beat of the same case is compared on the B0 and C0 RTL outside it (CR-4).
+Function and latency are A0's. The buffer holds the same values as the shift register, bins before the region start still count as zero through the existing full and count terms, and the pointer is reset and scanned like any other state. The read multiplexers add two levels of ``mux4`` (about 2.4 ns at ss) to stages that held only a subtraction or an addition. Where placed timing shows that they do not fit, the oldest row is read one beat ahead into a register, which is possible because that row is never written in the cycle before it is read. The locked bench does not see latency, so ``make latency`` compares the cycle of the first strain beat of the same case on the B0 and C0 RTL outside it (CR-4).
 
 Enable registers
 ~~~~~~~~~~~~~~~~

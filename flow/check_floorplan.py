@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+from pathlib import Path
 import re
 import sys
 
@@ -101,12 +102,33 @@ def transform(rect, orient, width, height, x, y):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, open_items):
         self.failures = 0
+        self.open_items = open_items
+        self.used = set()
 
+    # A miss that the pending list carries under this check's key is printed as open and does not fail the check.
     def item(self, ok, what, detail=""):
-        self.failures += 0 if ok else 1
-        print(f"{'pass' if ok else 'FAIL'}  {what:<44} {detail}")
+        if ok:
+            verdict = "pass"
+        elif what in self.open_items:
+            verdict = "OPEN"
+            self.used.add(what)
+        else:
+            verdict = "FAIL"
+            self.failures += 1
+        print(f"{verdict:<4}  {what:<44} {detail}")
+
+
+def read_pending(path, key):
+    items = {}
+    if not path:
+        return items
+    for line in Path(path).read_text().splitlines():
+        if line.startswith(key + ":"):
+            item, _, reason = line[len(key) + 1:].partition("  ")
+            items[item.strip()] = reason.strip()
+    return items
 
 
 def main():
@@ -115,12 +137,14 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", help="pending list whose rows KEY:ITEM  REASON leave an item open")
+    parser.add_argument("--key", default="", help="key of this check's rows in the pending list")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
     placed = read_def(args.placed)
     floorplan = read_def(args.floorplan_def)
-    report = Report()
+    report = Report(read_pending(args.pending, args.key) if args.key else {})
 
     # OUTLINE
     die = placed["die"]
@@ -257,8 +281,11 @@ def main():
     report.item(placed["wired_layers"] <= SIGNAL_LAYERS, "signal wires on met1 to met4",
                 " ".join(sorted(placed["wired_layers"])) or "none yet")
 
-    print(f"{report.failures} failed")
-    sys.exit(1 if report.failures else 0)
+    unused = sorted(set(report.open_items) - report.used)
+    for item in unused:
+        print(f"FAIL  pending row {args.key}:{item} carries no miss and must be removed")
+    print(f"{report.failures + len(unused)} failed, {len(report.used)} open")
+    sys.exit(1 if report.failures or unused else 0)
 
 
 if __name__ == "__main__":

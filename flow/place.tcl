@@ -174,7 +174,7 @@ set_opt_config -spend_slack 1
 # GLOBAL PLACEMENT
 # The target density sits between the block's 55% and the 65% bar for a tile, so the placer spreads the lanes over
 # their channels, gaps and strips and leaves room for the tree and repair.
-global_placement -timing_driven -virtual_cts -density 0.62
+global_placement -timing_driven -virtual_cts -density $placement_density
 
 # The density limits only steer global placement. They go now, because the legalizer takes them for hard
 # blockages over the taps.

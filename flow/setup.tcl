@@ -72,6 +72,8 @@ proc scan_twin {name} {
 
 # REVISION SETTINGS
 # A0's placement densities and clock-tree cells, which C0's settings file replaces where it differs.
+set placement_density 0.62
+set spare_share 0.025
 set strip_density 40
 set spine_density 50
 set tree_builder_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -9,7 +9,6 @@ set island_cells {
     nand2_2 4  nand2_4 2  nor2_2 4  nor2_4 2  and2b_2 3  and2b_4 2
     inv_2 4  inv_4 2  buf_2 3  buf_4 2  mux2_2 2  conb_1 2
 }
-set spare_share 0.025
 
 proc master_area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
