@@ -182,6 +182,25 @@ foreach limit $spine_limits {
     odb::dbBlockage_destroy $limit
 }
 
+# Where a revision asks for it, each held port buffer goes back to its pin, which global placement may leave far
+# behind when the port's register lies deep in the block; the legalizer then finds the nearest site.
+if {$port_buffers_at_pins} {
+    set die [$block getDieArea]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![$inst isDoNotTouch]} continue
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set master [$inst getMaster]
+        set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+        set x [expr {min(max($x, [$die xMin]), [$die xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$die yMin]), [$die yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+    }
+}
+
 # SCAN CHAINS AND SPARE CELLS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/spares.tcl

@@ -88,9 +88,13 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/5_1_antennas.txt
 
 # Diodes and open-output gates load their nets, and one net of the first routed layout rose to 1.11 ns of slew,
-# so the design rules are repaired once more before detailed routing.
+# so the design rules are repaired once more before detailed routing, with a slew margin where a revision sets one.
 global_route -start_incremental
-repair_design
+if {$route_slew_margin > 0} {
+    repair_design -slew_margin $route_slew_margin
+} else {
+    repair_design
+}
 
 # CLOCK PADS
 # The pads were aimed on the placement estimate, and the routed trees came out up to 0.2 ns away from it, so the
@@ -138,7 +142,37 @@ proc lane_leads {lane} {
 
 proc lead_error {lane} {
     set leads [lane_leads $lane]
-    expr {abs(([tcl::mathfunc::max {*}$leads] + [tcl::mathfunc::min {*}$leads]) / 2 - 0.55)}
+    expr {abs(([tcl::mathfunc::max {*}$leads] + [tcl::mathfunc::min {*}$leads]) / 2 - $::sram_lead_aim)}
+}
+
+# The clock gate that drives the clk0 of the lane's macro with the largest lead.
+proc early_gate {lane} {
+    global block sram_master register_late
+    set best ""
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] getName] ne $sram_master || ![string match "gen_lane\\\[$lane\\\]*" $name]} continue
+        set arrival [get_property [get_pins [$inst getName]/clk0] arrival_max_rise]
+        if {$best eq "" || $arrival < $best_arrival} {
+            set best $inst
+            set best_arrival $arrival
+        }
+    }
+    foreach term [[[$best findITerm clk0] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc lead_spread {lane} {
+    set leads [lane_leads $lane]
+    expr {[tcl::mathfunc::max {*}$leads] - [tcl::mathfunc::min {*}$leads]}
 }
 
 proc hub_difference {} {
@@ -175,12 +209,24 @@ proc format_list {values} {
 set aim_report [open $reports/5_1_clock_pads.txt w]
 foreach lane {0 1 2 3} {
     set before [lane_leads $lane]
+    # Gated macro clocks: the column's leads spread again on the global routes (0.19 ns in lanes 0 and 2 of run 46),
+    # so the earliest gate takes a clkbuf_4 in front of its clock pin while that closes them up, at most three, and
+    # the balance pads are sized again before the lane's pads set the middle.
+    if {$sram_gate_balance} {
+        for {set added 0} {$added < 3 && [lead_spread $lane] > 0.1} {incr added} {
+            set earliest [early_gate $lane]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list [get_pins [$earliest getName]/CLK]] \
+                -location [centre_of $earliest] -buffer_name clk_sram_balance${lane}_route -net_name clk_sram_balance${lane}_route_net
+            estimate_parasitics -global_routing
+        }
+        size_pads clk_sram_balance${lane}_ [list lead_spread $lane]
+    }
     set pads [size_pads clk_sram${lane}_pad [list lead_error $lane]]
     puts $aim_report [format "sram lane %d  pads %d  leads before %s  after %s ns" $lane $pads [format_list $before] \
         [format_list [lane_leads $lane]]]
 }
 set before [hub_difference]
-set pads [size_pads clk_cfg_pad {apply {{} { expr {abs([hub_difference])} }}}]
+set pads [size_pads clk_cfg_pad {apply {{} { expr {abs([hub_difference] - $::cfg_hub_aim)} }}}]
 puts $aim_report [format "cfg_clk  pads %d  cfg_clk - core_clk at the hub before %.3f  after %.3f ns" $pads $before \
     [hub_difference]]
 close $aim_report
