@@ -9,10 +9,11 @@ set spine_density 64
 set spare_share 0.022
 
 # DESIGN RULES
-# The history read multiplexers' select nets have high fanout, and 23 pins of run 43 read up to 1.149 ns of slew
-# at ss in sign-off against the 1 ns limit, where the global-route estimate had them inside it. The last repair
-# before detailed routing aims 10% below the limit.
+# One net behind the scan_mode port read 1.149 ns of slew at ss in sign-off (run 45) and 1.34 ns in run 48, against
+# the 1 ns limit, because repair leaves nets under case analysis alone and C0 hangs more muxes on it. The last
+# repair before detailed routing frees scan_mode from case analysis for the repair, and aims 10% below the limit.
 set route_slew_margin 10
+set route_repair_free_ports {scan_mode}
 
 # The register file's read data registers landed 900 um from their pins on the south edge in run 43, and their
 # port buffers with them, so the port wires broke the slew limit (1.08 ns). The port buffers go back to their pins.

@@ -88,10 +88,17 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/5_1_antennas.txt
 
 # Diodes and open-output gates load their nets, and one net of the first routed layout rose to 1.11 ns of slew,
-# so the design rules are repaired once more before detailed routing, with a slew margin where a revision sets one.
+# so the design rules are repaired once more before detailed routing. Where a revision sets a slew margin, the
+# ports that it names come out of case analysis for the repair, so that their nets are repaired too.
 global_route -start_incremental
 if {$route_slew_margin > 0} {
+    foreach port $route_repair_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
     repair_design -slew_margin $route_slew_margin
+    foreach port $route_repair_free_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
 } else {
     repair_design
 }

@@ -80,6 +80,7 @@ set tree_builder_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 set sram_gate_balance 0
 set cfg_hub_aim 0.0
 set route_slew_margin 0
+set route_repair_free_ports {}
 set port_buffers_at_pins 0
 set sram_lead_aim 0.55
 if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "c0"} {
