@@ -697,3 +697,41 @@ A change is proved and signed off in this order:
 6. A base-layer XOR of the B0 GDS against A0's shows no difference.
 
 Sign-off's equivalence check in step 5 compares the ECO netlist with a reference netlist (``make b0-reference``): the first revision's synthesized netlist with the registers that the change touches, and their logic, taken from a synthesis of the new RTL. Against a plain synthesis of the new RTL the check left gauge multipliers undecided, which the change did not touch but which synthesis had built with other gates. In run 31, the release run, every step passed for B0, and its sign-off run ended ``SIGNOFF PASS paarl_se-b0: 31 passed``.
+
+Revision C0
+-----------
+
+C0 is an all-layer revision with B0's function that draws less power (All-layer revision C0, and Paarl-SE plan, section
+Revision C0). For the chip it is a drop-in for A0: the outline, notch, every pin's name, layer, shape and place and
+the met5 strap ends are A0's, which ``make c0-abstract`` checks on every build. Everything else in its views is its
+own, and the chip must take C0's abstract, models, netlist and parasitics, not A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0 and B0 (run 31)
+     - C0 (run 50)
+   * - power at tt, workload run
+     - 315.6 mW, 106.8 mW of it in the SRAMs
+     - 248.6 mW, 83.5 mW of it in the SRAMs
+   * - static IR drop, worst rail
+     - 0.321% (5.78 mV)
+     - 0.241% (4.33 mV)
+   * - share of the 3% left for the chip grid
+     - 2.68%
+     - 2.76%
+   * - ``core_clk`` insertion at the registers, ss (mean, tree step's estimate)
+     - 5.66 ns
+     - 5.98 ns
+   * - lane latency, first bin to first strain beat
+     - 40 cycles (B0)
+     - 36 cycles
+   * - antenna figures of the pins
+     - A0's
+     - differ on 324 of 349 pins
+
+The IR drop was computed as for A0, at all 218 ``VDD`` and 220 ``VSS`` strap ends, with C0's own activity. The
+timing models of C0 are checked against C0's own timing session by ``make handoff REVISION=c0`` as A0's are, and the
+exceptions at the pins are the same. The clock reaches C0's registers later than A0's, so a chip tree balanced to
+A0's models must be balanced again to C0's. The SRAM figures rest on the macro's typical-only view and are estimates.

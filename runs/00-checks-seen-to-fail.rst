@@ -102,3 +102,21 @@ Each of the project's own checks was run once on a bad input.
        tools; the mutated line edited so that it no longer matches; induction depth 8
      - counterexamples at steps 35 and 47, which the bad mode requires; "ran past 5 s"; "not installed"; "found 0
        times, not once"; "UNKNOWN (sby exit 4)", each a FAIL (record 19)
+   * - hand-off model comparison (``make handoff``, ``make handoff-bad-model``)
+     - the slow model with every delay of ``m_strain_tvalid`` 2% shorter; by hand, a table cut off, retyped setup arcs, an unclosed Liberty group
+     - ``MODEL COMPARE FAIL`` on exactly the two late arcs, 151 and 150 ps kinder, on A0 and B0; fails in each hand case (record 20)
+   * - GDS read-back (``make handoff``, ``make handoff-bad``)
+     - a GDS with one label removed, one pin moved 2 um, one pin on the next metal up and the bounding box for the L
+     - ``gds: FAIL`` naming all four faults (record 21)
+   * - pin-access trial (``make handoff``, ``make handoff-bad``)
+     - an abstract with ``s_bin_tdata[0]`` buried under an obstruction; the abstract of release 1.0 itself; a trial that moved a routed pin
+     - ``pin access: FAIL`` on the buried pin; on the 131 south pins of release 1.0's abstract; on the moved pin (record 21)
+   * - C0 abstract against A0's (``make c0-abstract-bad``)
+     - C0's abstract with the port of ``s_bin_tvalid`` moved 0.1 um
+     - ``ABSTRACT COMPARE FAIL`` on that pin's shape
+   * - lane latency (``make latency``)
+     - ``LATENCY_CUT=3``; a simulator that cannot start
+     - ``latency: FAIL, C0 takes 36 cycles and B0 40, expected 3 fewer``; ``latency B0: FAIL``
+   * - floorplan check's pending rows (``make check-final``)
+     - a pending row for an A0 tile that meets its bar
+     - exit 1, "pending row ... carries no miss and must be removed"

@@ -4,7 +4,7 @@
 Record 14 found the slow model about 0.7 ns kinder on ``m_strain_tvalid`` than the block's own timing, 0.32 ns of it
 from the clock reference. The chip is closed with these models, so we traced the rest, fixed it where the model is
 written, and made ``make handoff`` compare every port arc of each model with a timing session of the block. Run 35
-(working tree) ran ``make handoff`` and ``make handoff-bad`` on A0's final layout and, with ``REVISION=b0``, on the
+(commit 13d7212) ran ``make handoff`` and ``make handoff-bad`` on A0's final layout and, with ``REVISION=b0``, on the
 B0 ECO database.
 
 The comparison

@@ -1,5 +1,5 @@
 21: GDS read-back and a pin-access trial of the abstract
-=======================================================
+========================================================
 
 Run 36 adds two checks to the read-back of ``make handoff``, for A0 and for B0 (``REVISION=b0``),
 and so to ``make signoff``. Both read the views that chip integration takes:

@@ -391,3 +391,179 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - 1.376
      - `19-mutant-proofs-and-ci.rst`
+   * - 35
+     - 13d7212
+     - hand-off views of A0 and B0 on run 31's layouts, every model arc against the block's session
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 110,842
+     - 1.376 (run 31's layout)
+     - `20-handoff-models.rst`
+   * - 36
+     - 7d750dc
+     - hand-off views with the GDS read-back and the pin-access trial, A0 and B0
+     - not run
+     - not run
+     - not run
+     - not run
+     - trial router 0
+     - 110,842
+     - 1.376 (run 31's layout)
+     - `21-gds-readback-and-pin-access.rst`
+   * - 37
+     - ca442ca's C0 patch, tree step of 90252f5
+     - C0 first layout, GDS; sign-off power alone 259.5 mW
+     - +0.171 (flow)
+     - 0
+     - +0.058 (flow)
+     - none short
+     - router 0
+     - 115,587
+     - 1.455
+     - `22-c0-power-breakdown-and-sram-clocks.rst`, `23-c0-history-buffers.rst`
+   * - 38
+     - working tree before 90252f5
+     - C0 with clkbuf_2 to clkbuf_8 in the tree builder, GDS; sign-off power alone 262.1 mW
+     - not recorded
+     - not recorded
+     - not recorded
+     - none short
+     - router 0
+     - 115,587
+     - not recorded
+     - `24-c0-clock-tree.rst`
+   * - 39
+     - 90252f5
+     - C0 with the enable registers gated and the SRAM gates balanced, GDS; sign-off power alone 253.7 mW
+     - +0.052 (flow)
+     - 0
+     - +0.065 (flow)
+     - none short
+     - router 0
+     - not recorded
+     - not recorded
+     - `25-c0-enable-registers-and-cordic.rst`
+   * - 40
+     - faffb04
+     - C0 with CORDIC iterations 10 to 15 merged, GDS
+     - +0.014 (flow)
+     - 0
+     - +0.049 (flow)
+     - none short
+     - router 0
+     - not recorded
+     - not recorded
+     - `25-c0-enable-registers-and-cordic.rst`, `26-c0-area-and-signoff.rst`
+   * - 41
+     - working tree after b3d7662
+     - C0 with placement density 0.60 and the spine to 64%, GDS
+     - +0.098 (flow)
+     - 0
+     - +0.069 (flow)
+     - none short
+     - router 0
+     - not recorded
+     - 1.424
+     - `26-c0-area-and-signoff.rst`
+   * - 42
+     - working tree before 92d2849, six threads
+     - C0 with CORDIC iterations 8 to 15 merged, GDS
+     - +0.091 (flow)
+     - 0
+     - +0.054 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - not recorded
+     - `25-c0-enable-registers-and-cordic.rst`
+   * - 43
+     - 92d2849
+     - C0 with spares at 2.2%, GDS
+     - +0.055 (flow)
+     - 0
+     - +0.052 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - 1.404
+     - `26-c0-area-and-signoff.rst`
+   * - 44
+     - working tree after 92d2849
+     - C0 with lane 3's channel held to 60% in placement, GDS; dropped
+     - -0.013 (flow)
+     - not recorded
+     - +0.019 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - not recorded
+     - `26-c0-area-and-signoff.rst`
+   * - 45
+     - 92d2849
+     - whole sign-off of C0 (run 43's layout): SIGNOFF FAIL on rtl (reader stopped, -9) and electrical (23 pins over the slew limit); 246.2 mW
+     - +0.056
+     - 0
+     - +0.049
+     - none short
+     - 0
+     - 119,794
+     - 1.404
+     - `26-c0-area-and-signoff.rst`
+   * - 46
+     - working tree after 92d2849
+     - C0 with port buffers at their pins and a 20% slew margin, GDS
+     - +0.157 (flow)
+     - 0
+     - +0.040 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - not recorded
+     - `26-c0-area-and-signoff.rst`
+   * - 47
+     - e60cd44
+     - C0 with the SRAM gates balanced on the global routes and a 10% slew margin, GDS; clock report passes
+     - +0.135 (flow)
+     - 0
+     - +0.046 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - not recorded
+     - `26-c0-area-and-signoff.rst`
+   * - 48
+     - e60cd44
+     - whole sign-off of C0 (run 47's layout), stopped after rtl (reader stopped, -9) and electrical (6 pins over the slew limit) had failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - none short
+     - not run
+     - 119,794
+     - not recorded
+     - `26-c0-area-and-signoff.rst`
+   * - 49
+     - 1b01f77
+     - C0 layout with the gauge's division removed and scan_mode's net repaired, GDS
+     - +0.149 (flow)
+     - 0
+     - +0.041 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - 1.415
+     - `26-c0-area-and-signoff.rst`
+   * - 50
+     - 1b01f77
+     - GDS, whole sign-off of C0 and its scripts with ``--record``: SIGNOFF PASS paarl_se_c0 (29 passed), 248.6 mW
+     - +0.151
+     - 0
+     - +0.041
+     - none short
+     - 0
+     - 119,794
+     - 1.415
+     - `26-c0-area-and-signoff.rst`
