@@ -168,3 +168,11 @@ The project's scripts on the same layout: floorplan check with the five tiles op
 66.4%, hub 65.1%, utilization 55.9%), spares 2.12% in 87 islands, clock report passed (SRAM leads 0.401 to 0.442 ns
 at ss, hub -0.058 ns at ss and -0.036 ns at ff), scan shift and reset state passed, the final netlist EQUIVALENT to
 the C0 RTL, and ``make latency`` 36 cycles against B0's 40. The timing comparison passed (163 pairs within 2% of each mode's period, largest difference 0.614 ns), C0's views read back 12 of 12 checks with 3,768 model arcs and none kinder than the block by more than 10 ps, and C0's abstract matched A0's in outline, pins and strap ends. The power breakdown of the same layout gives 40.3 mW in the flop clock pins (A0 71.9), 22.7 mW in the clock leaves (33.4), 11.4 mW in the SRAM view (34.7), 39.2 mW of combinational cells (36.5) and 26.2 mW of data buffers (21.7). ``make signoff-c0`` took 33 minutes, and its ``--record`` wrote C0's rows of ``runs/signoff.csv``.
+
+CI
+--
+
+Run 51 was ``.ci/run`` on a clean clone of 8889cc0 with an empty home folder. ``make ci`` passed in 18.4 minutes,
+C0's bench, ``make latency`` and C0's flow through detailed routing included. Its A0 netlist and final DEF
+(fce8b9f1d7a6, 99bcfbc2b0b6) and B0 DEF (7c13672a516e) were run 31's, and its C0 netlist and routed DEF
+(4794cf6ec2dd, 3a9eed6b57e9) were run 50's.

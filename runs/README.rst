@@ -567,3 +567,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 119,794
      - 1.415
      - `26-c0-area-and-signoff.rst`
+   * - 51
+     - 8889cc0, clean checkout
+     - ``make ci`` (CI rehearsal) with C0's bench, latency and flow through detailed routing, 18.4 minutes; A0, B0 and C0 netlists and DEF files identical to runs 31 and 50
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - 110,842 (C0 119,794)
+     - 1.376 (run 31's layout)
+     - `26-c0-area-and-signoff.rst`
