@@ -91,7 +91,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -889,6 +889,10 @@ pictures:
 	@$(call require,pictures,$(REPORTS)/3_place.png $(REPORTS)/6_final.png)
 	magick $(REPORTS)/3_place.png -resize 450x -colors 16 -strip doc/img/placed.png
 	magick $(REPORTS)/6_final.png -resize 450x -colors 16 -strip doc/img/routed.png
+
+pictures-c0:
+	@$(call require,pictures-c0,$(C0)/reports/6_final.png)
+	magick $(C0)/reports/6_final.png -resize 450x -colors 16 -strip doc/img/routed_c0.png
 
 versions:
 	@$(TOOL_VERSIONS)
