@@ -1,12 +1,28 @@
 # PLACEMENT
-# C0's history read multiplexers and gates add about 3% to the cells in A0's outline. A lower target density
-# and a spine that may fill to 64% take a larger share of the lanes' logic out of the lane tiles.
+# C0's history read multiplexers and gates add about 3% to the cells in A0's outline. Once the tree and repair are
+# in, the lane tiles, spine and hub together hold about 64.4% of their rows, so each meets the plan's 65% only if
+# the logic is spread evenly over them (record 27). Left to itself, global placement raised its target density to
+# 0.67 under the blockages, kept each lane's logic beside its own column and filled the spine's two channel
+# sections to 71%, while the rest of the spine stayed near 45%: the lane tiles and the hub ended at 65.1 to 66.4%
+# and the spine at 58.3% (run 49). Global placement therefore holds the rows of each lane tile beside its macro
+# column, the hub and the spine's channel sections to limits of their own. A tile gains 2.4 to 3.6 points of
+# density after placement and the spine about 6, so each limit was set for a placed density of about 61% in the
+# tiles and 58% in the spine; lane 3 takes the hub's overflow and gains the most (runs 54 to 56).
 set placement_density 0.60
-set spine_density 64
+set spine_density 62
+set lane_density {74 73 71.7 69.6}
+set hub_density 72
+set spine_channel_density 65.5
+
+# Repair prices 1% of the period at 0.6% of the cell area where it is far from its aim, half the tool's default,
+# since C0 closes with slack in hand and its area is what binds: the tiles lost 0.17 points on average and setup
+# came out 0.11 ns better than at the default (run 56).
+set area_per_period 0.6
 
 # SPARE CELLS
-# The islands aim at 2.2% of the cell area, still above the 2% that the specification asks for.
-set spare_share 0.022
+# The islands aim at 2.1% of the cell area, which gave 2.04% of the final cells (run 56), above the 2% that the
+# specification asks for.
+set spare_share 0.021
 
 # DESIGN RULES
 # One net behind the scan_mode port read 1.149 ns of slew at ss in sign-off (run 45) and 1.34 ns in run 48, against

@@ -162,14 +162,65 @@ foreach box $gap_mouths {
 }
 
 # The hub under the notch holds little hub logic and fills with lane 3's, which left it the densest tile once the
-# tree and repair were in (65.4% in run 19). Global placement holds it to 97%, and lane 3's channel takes the rest.
+# tree and repair were in (65.4% in run 19). Global placement holds it to 97% (a revision may set another
+# limit), and lane 3's channel takes the rest.
 set hub_limit [odb::dbBlockage_create $block [ord::microns_to_dbu $notch_x] 0 [ord::microns_to_dbu $die_width] \
     [ord::microns_to_dbu $notch_y]]
-$hub_limit setMaxDensity 97
+$hub_limit setMaxDensity $hub_density
 lappend spine_limits $hub_limit
+
+# LANE CHANNELS
+# Where a revision gives each lane a density, global placement holds the lane tile's rows beside its macro column
+# to it, so that the logic that the tile cannot hold goes to the spine. The gap mouths keep their own limit.
+if {[llength $lane_density] == 4} {
+    set tile_x [dict create 0 [list 0 [lindex [dict get $sram_columns 1] 0 2]] \
+        1 [list [lindex [dict get $sram_columns 1] 0 2] [ord::microns_to_dbu $notch_x]] \
+        2 [list 0 [lindex [dict get $sram_columns 3] 0 2]] \
+        3 [list [lindex [dict get $sram_columns 3] 0 2] [ord::microns_to_dbu $notch_x]]]
+    set mouth [ord::microns_to_dbu 60]
+    foreach lane {0 1 2 3} density $lane_density {
+        lassign [dict get $tile_x $lane] x0 x1
+        lassign [lindex [dict get $sram_columns $lane] 0] - - left right
+        lassign [expr {$lane < 2 ? [list $spine_top [ord::microns_to_dbu $die_height]] : [list 0 $spine_bottom]}] y0 y1
+        set boxes {}
+        if {$left > $x0} {
+            lappend boxes [list $x0 $y0 $left $y1]
+        }
+        lappend boxes [list [expr {$right + $mouth}] $y0 $x1 $y1]
+        set cuts [lsort -integer -index 1 [lsearch -all -inline -index 0 $gap_mouths $right]]
+        set y $y0
+        foreach cut $cuts {
+            lassign $cut - bottom - top
+            if {$bottom > $y} {
+                lappend boxes [list $right $y [expr {$right + $mouth}] $bottom]
+            }
+            set y [expr {max($y, $top)}]
+        }
+        if {$y1 > $y} {
+            lappend boxes [list $right $y [expr {$right + $mouth}] $y1]
+        }
+        foreach box $boxes {
+            set limit [odb::dbBlockage_create $block {*}$box]
+            $limit setMaxDensity $density
+            lappend spine_limits $limit
+        }
+    }
+    # The spine's sections in the two channels carry no limit above, and the lanes' logic would fill them instead.
+    lassign [lindex [dict get $sram_columns 0] 0] - - - west_right
+    lassign [lindex [dict get $sram_columns 1] 0] - - east_left east_right
+    foreach {x0 x1} [list $west_right $east_left $east_right [ord::microns_to_dbu $notch_x]] {
+        set limit [odb::dbBlockage_create $block $x0 $spine_bottom $x1 $spine_top]
+        $limit setMaxDensity $spine_channel_density
+        lappend spine_limits $limit
+    }
+}
 
 # Repair gives the slack beyond its aim back for area.
 set_opt_config -spend_slack 1
+# A revision may price speed in area lower than the tool's default, for placement's repairs at least.
+if {$area_per_period ne ""} {
+    set_opt_config -area_per_period $area_per_period
+}
 
 # GLOBAL PLACEMENT
 # The target density sits between the block's 55% and the 65% bar for a tile, so the placer spreads the lanes over
