@@ -46,3 +46,10 @@ set sram_lead_aim 0.50
 # them equal (run 43), because the hub's registers now sit behind gates of their own. Its pads aim 0.08 ns late,
 # the middle between the slow corner's offset and the fast one's, which was 0.02 ns.
 set cfg_hub_aim 0.08
+
+# CLOCK LEAVES
+# Sign-off read one leaf at 157.7 ps of clock slew at tt against its 150 ps in run 57, a clkbuf_4 that the tree
+# builder had left over seven flops 100 um apart, where the rows lacked room; it read 0.263 ns at ss once
+# extracted. The route stage sizes such leaves up until their registers read at most 0.2 ns at ss on the global
+# routes, the tree builder's own aim.
+set leaf_slew_aim 0.2

@@ -103,6 +103,49 @@ if {$route_slew_margin > 0} {
     repair_design
 }
 
+# CLOCK LEAVES
+# The tree builder aims its leaves at 0.2 ns of slew at ss, but eases the aim where the rows lack room. Where a
+# revision sets a leaf aim, each leaf whose registers read a larger slew on the global routes takes the next larger
+# clock buffer, before the pads below are sized on the tree. In C0 one such leaf (a clkbuf_4 over seven flops
+# 100 um apart) read 157.7 ps at tt in sign-off against its 150 ps (run 57).
+if {$leaf_slew_aim ne ""} {
+    estimate_parasitics -global_routing
+    set leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    set leaf_slew {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set slew [get_property $pin slew_max]
+        if {![dict exists $leaf_slew $net] || $slew > [dict get $leaf_slew $net]} {
+            dict set leaf_slew $net $slew
+        }
+    }
+    set leaf_report [open $reports/5_1_leaf_slew.txt w]
+    dict for {net slew} $leaf_slew {
+        if {$slew <= $leaf_slew_aim} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        set before [[$driver getMaster] getName]
+        set size [lsearch $leaf_sizes $before]
+        while {$size >= 0 && $size < [llength $leaf_sizes] - 1 && $slew > $leaf_slew_aim} {
+            incr size
+            replace_cell [$driver getName] [lindex $leaf_sizes $size]
+            estimate_parasitics -global_routing
+            set slew [tcl::mathfunc::max {*}[lmap term [$net getITerms] {
+                expr {[$term isOutputSignal] ? [continue] : [get_property [sta::db_to_sta_pin $term] slew_max]}
+            }]]
+        }
+        puts $leaf_report [format "%s  %s -> %s  %.3f -> %.3f ns" [$net getName] $before \
+            [[$driver getMaster] getName] [dict get $leaf_slew $net] $slew]
+    }
+    close $leaf_report
+}
+
 # CLOCK PADS
 # The pads were aimed on the placement estimate, and the routed trees came out up to 0.2 ns away from it, so the
 # pads are sized again on the global routes: each lane's SRAM pads for the middle of its three leads at 0.55 ns, and

@@ -80,6 +80,7 @@ set lane_density {}
 set hub_density 97
 set spine_channel_density 64
 set area_per_period {}
+set leaf_slew_aim {}
 set tree_builder_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set sram_gate_balance 0
 set cfg_hub_aim 0.0
