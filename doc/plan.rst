@@ -413,6 +413,8 @@ The clock network of A0 draws 49.7 mW, sign-off's clock figure: 33.4 mW in 1,538
 
 The first C0 layouts met the goal by only 1.3 mW and left the lane tiles at 67% against the 65% bar, because the read multiplexers and gates add about 3% of cells to an outline that cannot grow. The fifth change therefore takes fewer CORDIC registers. In iterations 8 to 15 the y path is 20 bits or less, and two iterations took about 8 ns of logic and wire at placement, against the 8.6 ns estimated above for the wide ones, and met timing after the tree. Those eight iterations are taken two to a stage, so each CORDIC has 13 stages instead of 17. The values are unchanged, since only registers go. The lane's datapath becomes 26 stages and its latency four cycles shorter (36 cycles from a region's first bin to its first strain beat, against 40 in B0, by ``make latency``), and the alignment delay of the phase branch stays at 4 stages.
 
+Even with fewer registers, C0's cells fill about 64.4% of the rows of all six regions once routed, so a tile meets the bar only if the logic is spread within about half a point of even. C0's placement therefore holds the rows of each lane tile beside its macro column, the hub and the spine's two channel sections to densities of their own, set from the density that each region gains after placement, so that the spine takes what the lane tiles and the hub cannot; the floorplan itself is A0's (runs 54 to 56).
+
 We measure every class on A0 before the change and on C0 after it, the clock network by level (trunk, taps and pads, branches, clock gates, leaves, flop clock pins), with a typical-corner session on each layout. If the sum still misses the goal, the breakdown names the next change.
 
 Gated SRAM clocks

@@ -578,3 +578,80 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842 (C0 119,794)
      - 1.376 (run 31's layout)
      - `26-c0-area-and-signoff.rst`
+   * - 52
+     - 44622d3 (run 49's placement), three work trees
+     - clock tree only: branches of ``clkbuf_8``, a 0.3 ns skew limit, a 0.22 ns leaf slew aim; none kept
+     - +0.006 to +0.112 (flow, after the tree)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 119,794
+     - not recorded
+     - `27-c0-tile-density.rst`
+   * - 53
+     - 44622d3, work tree
+     - C0 synthesis at high effort: the tool kept its medium build, netlist unchanged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 119,794
+     - not recorded
+     - `27-c0-tile-density.rst`
+   * - 54
+     - working tree before 56f8d52, two work trees
+     - seven sets of placement limits on the lane tiles, hub and spine, judged after the tree
+     - -0.165 to +0.090 (flow, after the tree)
+     - 0 to -0.295
+     - +0.010 to +0.100 (flow)
+     - not run
+     - not run
+     - 119,794
+     - not recorded
+     - `27-c0-tile-density.rst`
+   * - 55
+     - working tree before 56f8d52, two work trees
+     - seven sets of limits to GDS with spares at 2.1%; tiles 63.1 to 67.8%
+     - -0.029 to +0.271 (flow)
+     - 0 to -0.029
+     - +0.039 to +0.087 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - not recorded
+     - `27-c0-tile-density.rst`
+   * - 56
+     - working tree before 56f8d52, rebuilt on 56f8d52
+     - repair's price of speed at 0.6 (kept) and 0.3; every tile under 65% (lanes 64.6, 64.5, 63.6, 64.7%, spine 63.5%, hub 64.5%)
+     - +0.152 (flow)
+     - 0
+     - +0.082 (flow)
+     - none short
+     - router 0
+     - 119,794
+     - 1.403
+     - `27-c0-tile-density.rst`
+   * - 57
+     - 56f8d52
+     - GDS, whole sign-off of C0 and its scripts with ``--record``: SIGNOFF FAIL paarl_se_c0 (28 passed; ``clocks``: one leaf at 157.7 ps of clock slew at tt against 150 ps), 247.3 mW
+     - +0.152
+     - 0
+     - +0.082
+     - none short
+     - 0
+     - 119,794
+     - 1.403
+     - `27-c0-tile-density.rst`
+   * - 58
+     - working tree before the commit of run 59
+     - C0 with its clock leaves sized to 0.2 ns at ss on the global routes, GDS; sign-off's clocks, slack and electrical checks alone pass (clock slew 135.4 ps at tt)
+     - +0.187
+     - 0
+     - +0.084
+     - none short
+     - router 0
+     - 119,794
+     - 1.403
+     - `27-c0-tile-density.rst`
