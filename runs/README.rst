@@ -645,7 +645,7 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 1.403
      - `27-c0-tile-density.rst`
    * - 58
-     - working tree before the commit of run 59
+     - working tree before d57d956
      - C0 with its clock leaves sized to 0.2 ns at ss on the global routes, GDS; sign-off's clocks, slack and electrical checks alone pass (clock slew 135.4 ps at tt)
      - +0.187
      - 0

@@ -28,16 +28,16 @@ paarl_se-b0,synth_cells,110284
 paarl_se-b0,timed_endpoints,101314
 paarl_se-b0,wire_length_um,4.92301e+06
 paarl_se_c0,bench_region_interval_cycles,1536
-paarl_se_c0,cell_area_um2,1.41469e+06
+paarl_se_c0,cell_area_um2,1.40333e+06
 paarl_se_c0,core_area_um2,6.12181e+06
 paarl_se_c0,die_area_um2,6.12181e+06
 paarl_se_c0,excepted_endpoints,60
 paarl_se_c0,exceptions,10
-paarl_se_c0,hold_slack_ns,0.040896
+paarl_se_c0,hold_slack_ns,0.083719
 paarl_se_c0,max_delays_ns,28.845
 paarl_se_c0,period_ns,9.615
-paarl_se_c0,power_mw,248.559
-paarl_se_c0,setup_slack_ns,0.150861
+paarl_se_c0,power_mw,247.334
+paarl_se_c0,setup_slack_ns,0.187375
 paarl_se_c0,synth_cells,119794
 paarl_se_c0,timed_endpoints,95126
-paarl_se_c0,wire_length_um,5.49631e+06
+paarl_se_c0,wire_length_um,5.38638e+06
