@@ -711,27 +711,27 @@ own, and the chip must take C0's abstract, models, netlist and parasitics, not A
 
    * - item
      - A0 and B0 (run 31)
-     - C0 (run 50)
+     - C0 (run 59)
    * - power at tt, workload run
      - 315.6 mW, 106.8 mW of it in the SRAMs
-     - 248.6 mW, 83.5 mW of it in the SRAMs
+     - 247.3 mW, 83.5 mW of it in the SRAMs
    * - static IR drop, worst rail
      - 0.321% (5.78 mV)
-     - 0.241% (4.33 mV)
+     - 0.239% (4.31 mV)
    * - share of the 3% left for the chip grid
      - 2.68%
      - 2.76%
    * - ``core_clk`` insertion at the registers, ss (mean, tree step's estimate)
      - 5.66 ns
-     - 5.98 ns
+     - 4.79 ns
    * - lane latency, first bin to first strain beat
      - 40 cycles (B0)
      - 36 cycles
    * - antenna figures of the pins
      - A0's
-     - differ on 324 of 349 pins
+     - differ on 317 of 349 pins
 
 The IR drop was computed as for A0, at all 218 ``VDD`` and 220 ``VSS`` strap ends, with C0's own activity. The
 timing models of C0 are checked against C0's own timing session by ``make handoff REVISION=c0`` as A0's are, and the
-exceptions at the pins are the same. The clock reaches C0's registers later than A0's, so a chip tree balanced to
-A0's models must be balanced again to C0's. The SRAM figures rest on the macro's typical-only view and are estimates.
+exceptions at the pins are the same. The clock reaches C0's registers about 0.9 ns earlier than A0's at ss (run 59; run 50's layout was 0.3 ns later), so a chip tree
+balanced to A0's models must be balanced again to C0's. The SRAM figures rest on the macro's typical-only view and are estimates.

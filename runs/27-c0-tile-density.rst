@@ -256,6 +256,26 @@ sign-off's ``clocks``, ``slack`` and ``electrical`` checks alone passed on the r
 tt, setup +0.187 ns, hold +0.084 ns. The densities did not move, the spares stayed at 2.04%, and the clock report
 passed (SRAM leads 0.383 to 0.501 ns at ss, hub +0.129 ns at ss and +0.026 ns at ff).
 
+Sign-off of run 58's layout
+---------------------------
+
+Run 59 was ``make signoff-c0 SIGNOFF_FLAGS=--record`` on f4adc11, alone on the machine, in 32 minutes. Every project
+script passed, as in run 57, and sign-off passed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 559 s
+   PASS  power        4 of 4 items passed, 623 s
+   PASS  ir           2 of 2 items passed, 725 s
+   PASS  drc          3 of 3 items passed, 1666 s
+   SIGNOFF PASS paarl_se_c0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, now C0's rows of ``runs/signoff.csv``: 247.3 mW at tt on the workload run (83.5 mW in the SRAMs, 37.5 mW
+in the clock network), setup +0.187 ns, hold +0.084 ns, clock slew at most 135.4 ps at tt, IR drop 0.239% (4.31 mV),
+cell area 1.403 mm2, mutants 93.3% and control mutants 95%, 856 of 69,901 compare points of ``rtl`` on random cycles.
+The timing comparison passed (162 pairs, largest difference 0.485 ns), the views read back 12 of 12 checks with no
+model arc kinder than the block, and C0's abstract matched A0's; its pins' antenna figures differ on 317 of 349.
+
 What this leaves
 ----------------
 
@@ -265,5 +285,8 @@ What this leaves
 - The limits hold the logic of a lane partly outside its tile: the spine and the hub take what the lanes cannot,
   which lengthens some of the lanes' wires. The flow's setup slack came out as before (+0.152 against run 49's
   +0.149 ns), but the hub's clock offset moved from -0.058 to +0.13 ns at ss, near the report's 0.15 ns.
+- The clock tree of the spread placement came out shallower than run 49's (depth 13 to 18 against 14 to 20, latency
+  4.45 to 4.65 ns against 5.23 to 5.50 ns at ss in the tree step; sign-off's mean latency 4.83 against 6.12 ns).
+  We did not trace why; the chip's tree must be balanced to C0's models in any case.
 - The project's clock report still holds clock pins to the SDC's limit only; sign-off's 150 ps at tt is met in the
   flow by the leaf aim at ss on the global routes, not checked at tt before sign-off.

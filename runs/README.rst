@@ -655,3 +655,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 119,794
      - 1.403
      - `27-c0-tile-density.rst`
+   * - 59
+     - f4adc11
+     - GDS, whole sign-off of C0 and its scripts with ``--record``: SIGNOFF PASS paarl_se_c0 (29 passed), 247.3 mW, every tile under 65%
+     - +0.187
+     - 0
+     - +0.084
+     - none short
+     - 0
+     - 119,794
+     - 1.403
+     - `27-c0-tile-density.rst`
