@@ -666,3 +666,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 119,794
      - 1.403
      - `27-c0-tile-density.rst`
+   * - 60
+     - eda207e, clean checkout
+     - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` of A0, B0 and C0 in 109 minutes; SIGNOFF PASS paarl_se (30), paarl_se-b0 (31) and paarl_se_c0 (30), records 16 of 16 each
+     - +0.075 (A0), +0.082 (B0), +0.187 (C0)
+     - 0
+     - +0.056 (A0, B0), +0.084 (C0)
+     - none short
+     - 0
+     - 110,842 (C0 119,794)
+     - 1.376 (C0 1.403)
+     - `28-release-1-1.rst`
