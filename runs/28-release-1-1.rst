@@ -63,3 +63,6 @@ working builds: A0 fce8b9f1d7a6 and 99bcfbc2b0b6 (run 31's), B0 7c13672a516e (ru
 5,788, 5,752, 5,752, 5,799, 1,388 and 227 flops, B0's one longer in each lane chain and in chain 4, and C0's of
 5,364, 5,332, 5,332, 5,375, 1,389 and 227. With the lock beside the checkout the lock check applied this time, where
 release 1.0's checkout had none. Commit eda207e is release 1.1; the commits after it change documents only.
+
+Run 61 was ``.ci/run`` on a clean clone of e01a08a with an empty home folder: ``make ci`` passed in 16.9 minutes, with
+C0's flow through detailed routing, and its A0, B0 and C0 netlists and DEF files had the hashes above.

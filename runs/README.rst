@@ -677,3 +677,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842 (C0 119,794)
      - 1.376 (C0 1.403)
      - `28-release-1-1.rst`
+   * - 61
+     - e01a08a, clean checkout
+     - ``make ci`` (CI rehearsal) in 16.9 minutes; A0, B0 and C0 netlists and DEF files identical to runs 59 and 60
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - 110,842 (C0 119,794)
+     - 1.376 (C0 1.403)
+     - `28-release-1-1.rst`
