@@ -1,7 +1,7 @@
 28: release 1.1
 ===============
 
-Run 60 was the release run of commit eda207e: a fresh clone with the shared lock beside it and an empty home folder,
+Run 60 was the release run of commit eda207e: a fresh clone with the locked files beside it and an empty home folder,
 built with ``make signoff SIGNOFF_FLAGS=--release`` alone on the machine, in 109 minutes. It rebuilt A0 from
 synthesis, ran B0's ECO on A0's routed database and built C0 from synthesis, ran every project script on each, and
 the whole sign-off run of each configuration with ``--release``:
