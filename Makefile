@@ -11,15 +11,22 @@ SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 
 # REVISION
 # A0 builds from rtl/ and constraints/. REVISION=c0 builds the all-layer revision C0 in build/c0, from the copy of
-# the sources with the B0 and C0 patches applied that make c0-tree writes. B0 is an ECO of A0 (its own targets).
+# the sources with the B0 and C0 patches applied that make c0-tree writes, and REVISION=d0 the 125 MHz grade D0 in
+# build/d0, from C0's copy with the D0 patch on top (make d0-tree). B0 is an ECO of A0 (its own targets).
 REVISION ?= a0
 C0       := build/c0
 C0_SRC   := $(C0)/src
+D0       := build/d0
+D0_SRC   := $(D0)/src
+REVISION_SRC := $(if $(filter c0,$(REVISION)),$(C0_SRC),$(if $(filter d0,$(REVISION)),$(D0_SRC)))
 
 # FOLDERS
 BUILD   := build/$(DESIGN)
 ifeq ($(REVISION),c0)
 BUILD   := $(C0)
+endif
+ifeq ($(REVISION),d0)
+BUILD   := $(D0)
 endif
 RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
@@ -30,9 +37,9 @@ KIT     := $(BUILD)/kit
 # RTL
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_SOURCE := constraints
-ifeq ($(REVISION),c0)
-RTL_FILES  := $(sort $(wildcard $(C0_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(C0_SRC)/rtl/*.sv)))
-SDC_SOURCE := $(C0_SRC)/constraints
+ifneq ($(REVISION_SRC),)
+RTL_FILES  := $(sort $(wildcard $(REVISION_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(REVISION_SRC)/rtl/*.sv)))
+SDC_SOURCE := $(REVISION_SRC)/constraints
 endif
 
 # SETTINGS SHARED BY THE STAGES
@@ -44,7 +51,7 @@ export SDC_DIR     := $(abspath $(SDC_SOURCE))
 export SDC_FILE    := $(abspath $(SDC_SOURCE)/func.sdc)
 export SDC_SCAN    := $(abspath $(SDC_SOURCE)/scan_shift.sdc)
 export FLOW_REVISION := $(REVISION)
-REVISION_SETTINGS := $(if $(filter c0,$(REVISION)),flow/c0_settings.tcl)
+REVISION_SETTINGS := $(if $(filter c0 d0,$(REVISION)),flow/c0_settings.tcl) $(if $(filter d0,$(REVISION)),flow/d0_settings.tcl)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export LIB_SLOW    := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST    := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -91,7 +98,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: d0-tree d0-bench pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -185,15 +192,19 @@ check-layout: place
 # the refused LANES = 3 build.
 KIT_MODELS = $(SRAM_DIR)/verilog/$(SRAM_NAME).v
 
+# The LANES = 2 bench of the revision's own sources
+REVISION_TB := $(if $(REVISION_SRC),$(REVISION_SRC)/,)tb
+LANES_DIR   := $(if $(REVISION_SRC),$(BUILD),build)/lanes
+
 lanes-test:
-	@mkdir -p build/lanes
-	$(SIM_RUN) --top paarl_se_lanes2_tb $(RTL_FILES) tb/paarl_se_lanes2_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
-	    > build/lanes/lanes2.log 2>&1 || { tail -20 build/lanes/lanes2.log; exit 1; }
-	@grep -qx 'BENCH PASS' build/lanes/lanes2.log && ! grep -q 'BENCH FAIL' build/lanes/lanes2.log || \
-	    { tail -20 build/lanes/lanes2.log; exit 1; }
-	@if $(SIM_RUN) --top paarl_se_lanes3_tb $(RTL_FILES) tb/paarl_se_lanes3_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
-	    > build/lanes/lanes3.log 2>&1; then echo "LANES = 3 elaborated"; exit 1; fi
-	@grep -q lanes_must_be_2_or_4 build/lanes/lanes3.log || { tail -20 build/lanes/lanes3.log; exit 1; }
+	@mkdir -p $(LANES_DIR)
+	$(SIM_RUN) --top paarl_se_lanes2_tb $(RTL_FILES) $(REVISION_TB)/paarl_se_lanes2_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
+	    > $(LANES_DIR)/lanes2.log 2>&1 || { tail -20 $(LANES_DIR)/lanes2.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(LANES_DIR)/lanes2.log && ! grep -q 'BENCH FAIL' $(LANES_DIR)/lanes2.log || \
+	    { tail -20 $(LANES_DIR)/lanes2.log; exit 1; }
+	@if $(SIM_RUN) --top paarl_se_lanes3_tb $(RTL_FILES) $(REVISION_TB)/paarl_se_lanes3_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
+	    > $(LANES_DIR)/lanes3.log 2>&1; then echo "LANES = 3 elaborated"; exit 1; fi
+	@grep -q lanes_must_be_2_or_4 $(LANES_DIR)/lanes3.log || { tail -20 $(LANES_DIR)/lanes3.log; exit 1; }
 	@echo "lanes-test: LANES = 2 passes, LANES = 3 is refused"
 
 model-test:
@@ -202,8 +213,8 @@ model-test:
 # SIGN-OFF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-ifeq ($(REVISION),c0)
-SIGNOFF_CONFIG := signoff/$(DESIGN)_c0.toml
+ifneq ($(filter c0 d0,$(REVISION)),)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(REVISION).toml
 endif
 
 function-check:
@@ -217,7 +228,7 @@ early-check: place
 # placed design. The checks do not build the stage, and a missing database fails them.
 CHECK_STAGE    ?= 6_final
 CHECK_DB       ?= $(RESULTS)/$(CHECK_STAGE).odb
-CHECK_DIR      ?= $(if $(filter c0,$(REVISION)),$(C0),build)/netcheck/$(CHECK_STAGE)
+CHECK_DIR      ?= $(if $(REVISION_SRC),$(BUILD),build)/netcheck/$(CHECK_STAGE)
 SCAN_REPORT    ?= $(REPORTS)/scan_chains.txt
 NETLIST_MODELS  = $(CELL_MODELS) $(KIT_MODELS)
 SIM_TIMEOUT    := 600
@@ -274,7 +285,7 @@ equiv: $(CHECK_DIR)/equiv_netlist.v $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 # Two control mutants of the sign-off run survive the bench because no port shows them. Property proofs of each
 # against the original, under the specification's clocks and reset lengths, keep that claim checked. The bad runs
 # weaken one assumption each and must find a difference.
-MUTANT_PROOFS := $(if $(filter c0,$(REVISION)),$(C0_SRC)/,)tests/formal/mutant_proofs.py
+MUTANT_PROOFS := $(if $(REVISION_SRC),$(REVISION_SRC)/,)tests/formal/mutant_proofs.py
 
 mutant-proofs:
 	python3 $(MUTANT_PROOFS) --out $(BUILD)/mutant_proofs
@@ -474,6 +485,22 @@ c0-tree:
 c0-bench: c0-tree
 	$(SIGNOFF) run signoff/paarl_se_c0.toml --only lock,design,bench --out $(C0)/signoff/bench
 
+# REVISION D0
+# D0 is C0 at 125 MHz in an outline of its own. Its sources are C0's copy with d0/d0.patch applied on top, and the
+# stages and checks run with REVISION=d0 in build/d0.
+d0-tree:
+	rm -rf $(D0_SRC)
+	mkdir -p $(D0_SRC)
+	cp -r rtl tb model tests doc constraints design.json $(D0_SRC)/
+	patch -d $(D0_SRC) -p1 --forward --no-backup-if-mismatch < eco/b0.patch
+	patch -d $(D0_SRC) -p1 --forward --no-backup-if-mismatch < c0/c0.patch
+	patch -d $(D0_SRC) -p1 --forward --no-backup-if-mismatch < d0/d0.patch
+	python3 $(D0_SRC)/model/gen_cases.py --quiet --output $(D0_SRC)/tests/cases
+	python3 eco/b0_design.py $(D0_SRC)
+
+d0-bench: d0-tree
+	$(SIGNOFF) run signoff/paarl_se_d0.toml --only lock,design,bench --out $(D0)/signoff/bench
+
 # C0 drops into A0's place: its abstract must have A0's outline and pins, and its floorplan A0's met5 strap ends,
 # which are the supply feed points that both sign-off configurations read. Obstructions and antenna figures follow
 # the inside and may differ.
@@ -507,36 +534,41 @@ c0-abstract-bad:
 
 # LANE LATENCY
 # A wrapper around the unchanged bench counts the core cycles from a region's first bin to its first strain beat in
-# the workload run, on the B0 and C0 copies. The histories and clock gates must add no cycle, which the bench cannot
-# see, so C0 must come out exactly LATENCY_CUT cycles shorter than B0.
-LATENCY := build/latency
-
-# C0 takes CORDIC iterations 8 to 15 two to a stage, 13 stages where B0 has 17
-LATENCY_CUT ?= 4
+# the workload run, on the A0 sources and the B0, C0 and D0 copies. The bench cannot see latency, so each revision
+# must come out exactly the stages that it adds or takes out longer than the one before it. B0's changes sit in
+# the tracker's cycle and add none, C0 takes CORDIC iterations 8 to 15 two to a stage (13 stages where B0 has 17),
+# and D0 adds D0_STAGES.
+LATENCY       := build/latency
+D0_STAGES     ?= 0
+LATENCY_STEPS := B0:A0:0 C0:B0:-4 D0:C0:$(D0_STAGES)
 
 # $(1) label, $(2) source copy
 latency_sim = $(SIM_RUN) --top latency_tb $$(ls $(2)/rtl/*.sv | grep '_pkg\.sv$$') $$(ls $(2)/rtl/*.sv | grep -v '_pkg\.sv$$') \
     $(2)/tb/paarl_se_tb.sv tests/latency/latency_tb.sv $(KIT_MODELS) $(CLOCK_GATE_MODEL) \
     +test=workload +cases=$(2)/tests/cases +label=$(1) > $(LATENCY)/$(1).log 2>&1
 
-# $(1) label
-latency_figure = sed -n 's/^LATENCY $(1): first bin at cycle [0-9]*, first strain at cycle [0-9]*, \([0-9]*\) cycles$$/\1/p' \
-    $(LATENCY)/$(1).log
-
 .PHONY: latency
-latency: b0-tree c0-tree
+latency: b0-tree c0-tree d0-tree
 	@mkdir -p $(LATENCY)
+	@timeout $(SIM_TIMEOUT) $(call latency_sim,A0,.) || { $(call sim_failed,latency A0,$(LATENCY)/A0.log); }
 	@timeout $(SIM_TIMEOUT) $(call latency_sim,B0,$(B0_SRC)) || { $(call sim_failed,latency B0,$(LATENCY)/B0.log); }
 	@timeout $(SIM_TIMEOUT) $(call latency_sim,C0,$(C0_SRC)) || { $(call sim_failed,latency C0,$(LATENCY)/C0.log); }
-	@for label in B0 C0; do \
+	@timeout $(SIM_TIMEOUT) $(call latency_sim,D0,$(D0_SRC)) || { $(call sim_failed,latency D0,$(LATENCY)/D0.log); }
+	@for label in A0 B0 C0 D0; do \
 	    $(call sim_passed,$(LATENCY)/$$label.log,BENCH PASS) || { $(call sim_failed,latency $$label,$(LATENCY)/$$label.log); }; \
 	    grep "^LATENCY $$label:" $(LATENCY)/$$label.log; \
 	done
-	@b0=$$($(call latency_figure,B0)); c0=$$($(call latency_figure,C0)); \
-	[ -n "$$b0" ] && [ -n "$$c0" ] || { echo "latency: FAIL, no latency line in $(LATENCY)/B0.log or C0.log"; exit 1; }; \
-	[ $$c0 -eq $$(( b0 - $(LATENCY_CUT) )) ] || \
-	    { echo "latency: FAIL, C0 takes $$c0 cycles and B0 $$b0, expected $(LATENCY_CUT) fewer"; exit 1; }; \
-	echo "latency: PASS, C0 takes $$c0 cycles and B0 $$b0, $(LATENCY_CUT) fewer"
+	@failed=0; \
+	for step in $(LATENCY_STEPS); do \
+	    label=$${step%%:*}; rest=$${step#*:}; before=$${rest%%:*}; change=$${rest#*:}; \
+	    figure=$$(sed -n "s/^LATENCY $$label: first bin at cycle [0-9]*, first strain at cycle [0-9]*, \([0-9]*\) cycles$$/\1/p" $(LATENCY)/$$label.log); \
+	    previous=$$(sed -n "s/^LATENCY $$before: first bin at cycle [0-9]*, first strain at cycle [0-9]*, \([0-9]*\) cycles$$/\1/p" $(LATENCY)/$$before.log); \
+	    if [ -z "$$figure" ] || [ -z "$$previous" ]; then echo "latency: FAIL, no latency line for $$label or $$before"; failed=1; \
+	    elif [ $$figure -ne $$(( previous + change )) ]; then \
+	        echo "latency: FAIL, $$label takes $$figure cycles and $$before $$previous, expected a change of $$change"; failed=1; \
+	    else echo "latency: $$label takes $$figure cycles, $$before $$previous, a change of $$change as expected"; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "latency: PASS"
 
 # FINAL CHECKS AND HAND-OFF
 # These read the final layout and build nothing, so a missing input fails them. They run on four threads, because

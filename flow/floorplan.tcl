@@ -124,10 +124,17 @@ proc free_area {channel} {
     return $area
 }
 
-# The channel width was derived from the cell area at RTL freeze (1,234,522 um2 at 55%) and is held from then on,
-# because the outline is a fixed goal and synthesis moves the cell area a little with every constraint change.
+# A0's channel width was derived from its cell area at RTL freeze (1,234,522 um2 at 55%) and is held from then on,
+# because the outline is a fixed goal and synthesis moves the cell area a little with every constraint change. A
+# revision without a width of its own derives it from its netlist.
 set target_area [expr {$cell_area / $utilization}]
-set channel 281.06
+if {$channel_width ne ""} {
+    set channel $channel_width
+} else {
+    set free_narrow [free_area 100.0]
+    set free_wide [free_area 200.0]
+    set channel [snap [expr {100.0 + 100.0 * ($target_area - $free_narrow) / ($free_wide - $free_narrow)}] $site_width]
+}
 if {$channel < 4 * $halo} {
     error "a channel of $channel um leaves no room between the columns"
 }

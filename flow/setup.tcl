@@ -71,7 +71,8 @@ proc scan_twin {name} {
 }
 
 # REVISION SETTINGS
-# A0's placement densities and clock-tree cells, which C0's settings file replaces where it differs.
+# A0's placement densities, clock-tree cells and channel width, which C0's settings file replaces where it differs,
+# and D0's where D0 differs from C0.
 set placement_density 0.62
 set spare_share 0.025
 set strip_density 40
@@ -88,6 +89,10 @@ set route_slew_margin 0
 set route_repair_free_ports {}
 set port_buffers_at_pins 0
 set sram_lead_aim 0.55
-if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "c0"} {
+set channel_width 281.06
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) in {c0 d0}} {
     source $::env(FLOW_DIR)/c0_settings.tcl
+}
+if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) eq "d0"} {
+    source $::env(FLOW_DIR)/d0_settings.tcl
 }
