@@ -724,14 +724,11 @@ own, and the chip must take C0's abstract, models, netlist and parasitics, not A
    * - ``core_clk`` insertion at the registers, ss (mean, tree step's estimate)
      - 5.66 ns
      - 4.79 ns
-   * - lane latency, first bin to first strain beat
-     - 40 cycles (B0)
-     - 36 cycles
    * - antenna figures of the pins
      - A0's
      - differ on 317 of 349 pins
 
-The IR drop was computed as for A0, at all 218 ``VDD`` and 220 ``VSS`` strap ends, with C0's own activity. The
+The lane latency of each revision is in Paarl-SE plan, Pipeline. The IR drop was computed as for A0, at all 218 ``VDD`` and 220 ``VSS`` strap ends, with C0's own activity. The
 timing models of C0 are checked against C0's own timing session by ``make handoff REVISION=c0`` as A0's are, and the
 exceptions at the pins are the same. The clock reaches C0's registers about 0.9 ns earlier than A0's at ss (run 59; run 50's layout was 0.3 ns later), so a chip tree
 balanced to A0's models must be balanced again to C0's. The SRAM figures rest on the macro's typical-only view and are estimates.

@@ -196,7 +196,7 @@ With ``m_strain_tready`` held high, the block accepts one beat every cycle, so c
 * a region start finds both configuration banks of the lanes in use, which happens only when regions shorter than the pipeline follow one another;
 * a baseline window read has waited 64 cycles and takes one idle cycle (see Baseline window).
 
-The latency from an input beat to its strain beat is about 45 cycles and is not part of this interface.
+The latency from an input beat to its strain beat is not part of this interface. It differs between revisions, and Paarl-SE plan, Pipeline, gives each revision's measured figure.
 
 Strain flags
 ~~~~~~~~~~~~

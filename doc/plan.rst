@@ -105,7 +105,27 @@ Stage counts are those of the RTL, sized against the stage budget below. The dat
      - lane output register, spine register, FIFO and port register at the west edge
      - 3
 
-From pin to pin a beat passes 38 register stages, plus the time it spends in the FIFO.
+From pin to pin a beat passes 38 register stages in A0, plus the time it spends in the FIFO. The latency of each revision is measured by ``make latency``, which counts the core cycles from a region's first bin to its first strain beat in the workload run with ``m_strain_tready`` held high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - revision
+     - cycles
+     - stages against the revision before
+   * - A0
+     - 40
+     - 
+   * - B0
+     - 40
+     - none, the hold-off and the saturation flag sit in existing cycles
+   * - C0
+     - 36
+     - four fewer, CORDIC iterations 8 to 15 two to a stage
+   * - D0
+     - 42
+     - six more, one CORDIC iteration a stage, a fourth lag-product stage and a third mixer stage
 
 Timing budgets
 --------------
@@ -411,7 +431,7 @@ The A0 figures are sign-off's instance power of run 31 at tt on the workload run
 
 The clock network of A0 draws 49.7 mW, sign-off's clock figure: 33.4 mW in 1,538 leaf buffers (703 of them ``clkbuf_16``), 13.6 mW in 526 branch buffers, 1.6 mW in the trunk, taps and pads and 1.1 mW in 152 clock gates. The leaves' internal power per unit of load is about the same for ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, so resizing alone gains little. Most of the clock gain must come from the leaves behind the row gates. Repair buffers take 16.9 mW, and the 1,089 registers with a load enable, which are built as a multiplexer ahead of the scan flop and so are clocked every cycle, take 4.3 mW. The fourth change puts those registers behind clock gates of their own.
 
-The first C0 layouts met the goal by only 1.3 mW and left the lane tiles at 67% against the 65% bar, because the read multiplexers and gates add about 3% of cells to an outline that cannot grow. The fifth change therefore takes fewer CORDIC registers. In iterations 8 to 15 the y path is 20 bits or less, and two iterations took about 8 ns of logic and wire at placement, against the 8.6 ns estimated above for the wide ones, and met timing after the tree. Those eight iterations are taken two to a stage, so each CORDIC has 13 stages instead of 17. The values are unchanged, since only registers go. The lane's datapath becomes 26 stages and its latency four cycles shorter (36 cycles from a region's first bin to its first strain beat, against 40 in B0, by ``make latency``), and the alignment delay of the phase branch stays at 4 stages.
+The first C0 layouts met the goal by only 1.3 mW and left the lane tiles at 67% against the 65% bar, because the read multiplexers and gates add about 3% of cells to an outline that cannot grow. The fifth change therefore takes fewer CORDIC registers. In iterations 8 to 15 the y path is 20 bits or less, and two iterations took about 8 ns of logic and wire at placement, against the 8.6 ns estimated above for the wide ones, and met timing after the tree. Those eight iterations are taken two to a stage, so each CORDIC has 13 stages instead of 17. The values are unchanged, since only registers go. The lane's datapath becomes 26 stages and its latency four cycles shorter (Pipeline), and the alignment delay of the phase branch stays at 4 stages.
 
 Even with fewer registers, C0's cells fill about 64.4% of the rows of all six regions once routed, so a tile meets the bar only if the logic is spread within about half a point of even. C0's placement therefore holds the rows of each lane tile beside its macro column, the hub and the spine's two channel sections to densities of their own, set from the density that each region gains after placement, so that the spine takes what the lane tiles and the hub cannot; the floorplan itself is A0's (runs 54 to 56).
 
@@ -429,7 +449,7 @@ History buffers
 
 The three histories of each lane (the window history of the mixed values, 40 bits wide, the lag window history, 70 bits, and the gauge step history with its flags, 19 bits) are shift registers of 16 x ``CORES`` taps in A0, so every valid beat clocks every tap. In C0 each is a circular buffer of 16 x ``CORES`` rows with a row pointer of 4 + log2(``CORES``) bits. A valid beat that advances writes only the row under the pointer, through a ``clock_gate`` for that row, and moves the pointer on. The window sums read the oldest row, which is the row under the pointer before the write. The gauge reads the row ``CORES`` x g beats back through a multiplexer addressed by the pointer, and ORs its flags over the rows of the same core that are younger than that. At ``LANES`` = 2 the cores alternate in the rows as they alternated in the taps (CR-1).
 
-Function and latency are A0's. The buffer holds the same values as the shift register, bins before the region start still count as zero through the existing full and count terms, and the pointer is reset and scanned like any other state. The read multiplexers add two levels of ``mux4`` (about 2.4 ns at ss) to stages that held only a subtraction or an addition. Where placed timing shows that they do not fit, the oldest row is read one beat ahead into a register, which is possible because that row is never written in the cycle before it is read. The locked bench does not see latency, so ``make latency`` compares the cycle of the first strain beat of the same case on the B0 and C0 RTL outside it (CR-4).
+The function is A0's, and the buffers add no cycle. The buffer holds the same values as the shift register, bins before the region start still count as zero through the existing full and count terms, and the pointer is reset and scanned like any other state. The read multiplexers add two levels of ``mux4`` (about 2.4 ns at ss) to stages that held only a subtraction or an addition. Where placed timing shows that they do not fit, the oldest row is read one beat ahead into a register, which is possible because that row is never written in the cycle before it is read. The locked bench does not see latency, so ``make latency`` compares the cycle of the first strain beat of the same case on the B0 and C0 RTL outside it (CR-4).
 
 Enable registers
 ~~~~~~~~~~~~~~~~
@@ -440,6 +460,170 @@ Clock tree
 ~~~~~~~~~~
 
 The tree keeps A0's shape: the trunk along the spine, a subtree up each channel, the ``cfg_clk`` padding at the hub and the early SRAM branches. C0 adds 12 SRAM gates, 192 row gates at ``LANES`` = 4 and the enable-register gates, each placed at its loads. A0's tree builder used ``clkbuf_4`` to ``clkbuf_16`` with a 0.2 ns slew aim, and pads and taps of ``clkbuf_16``. In C0 the leaf buffers are sized to their loads: no larger cell where a smaller one meets sign-off's 150 ps clock slew at tt and the project's own limits. The trunk, its taps and the pads keep ``clkbuf_16``, so that the pads still track the trunk across corners.
+
+Revision D0
+-----------
+
+D0 is the 125 MHz grade of the block, for interrogators built around 125 MS/s ADCs. Its function is C0's, and so B0's: nothing at the ports or registers changes, and it runs B0's bench unchanged at its own clock periods. ``core_clk`` is 8.0 ns and ``cfg_clk`` 16.0 ns, divided by two from the same source as before, and scan shift stays at 25 MHz. The port budgets keep their values in ns, and the power goal is C0's energy per cycle at 125 MHz, 306 mW. C0's clock gating of the SRAMs, histories and enable registers stays. D0 has an outline of its own, set from its cell area at its RTL freeze. The RTL and constraint changes are one patch on top of C0's sources, and the flow differences are settings of their own.
+
+Stage budget
+~~~~~~~~~~~~
+
+With the figures of the Stage budget above, the logic and wire time of a stage at 8.0 ns is (8.0 - 0.30 - t\ :sub:`setup` - 0.10) / 1.05 - t\ :sub:`CQ`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - item (ns)
+     - ``sdfrtp_1``
+     - ``sdfxtp_1``
+   * - clock period
+     - 8.0
+     - 8.0
+   * - setup uncertainty, setup of D, clock OCV
+     - 1.08
+     - 0.87
+   * - clock to Q
+     - 0.79
+     - 0.76
+   * - logic and wire
+     - 5.80
+     - 6.03
+
+We size D0's stages for 5.8 ns of logic and wire, 1.5 ns less than A0's. That is less than the two narrow CORDIC iterations that C0 takes in one stage (about 8 ns at placement in C0), so D0's CORDIC goes back to one iteration a stage.
+
+Trial at 8.0 ns
+~~~~~~~~~~~~~~~
+
+C0's sources were synthesized with D0's constraints and placed in an outline derived from their own cell area (run 62). Synthesis gave 128,216 cells and 1.309 mm2, and the floorplan a channel of 303.6 um. After placement and its repair, at ss with ideal clocks and the scan flops, OCV and uncertainty in, the worst slack was -0.36 ns, the total -66.1 ns, and 2,038 endpoints had less than 0.4 ns (5% of the period). Repair bought that with area: the cells grew to 60.6% of the rows at placement, against 55.8% for C0 before its tree. The classes, and what the RTL does with each, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - class (start to end)
+     - worst (ns)
+     - ends
+     - change
+   * - gauge, stored scale through the bank select to the product
+     - -0.36
+     - 87
+     - the scale and gauge length of the beat's bank are selected one stage early into registers, no stage added
+   * - lag product, operands to the 35-bit products and their sum
+     - -0.35
+     - 232
+     - a fourth stage, so the lag branch is one stage longer
+   * - gauge, bank select to the change flags
+     - -0.26
+     - 35
+     - as the scale
+   * - normalizer to the spectral-shift CORDIC's fold
+     - -0.22
+     - 8
+     - the fold takes its quadrant from bits registered with the normalized value
+   * - mixer, baseline and bin to the four products
+     - -0.20
+     - 214
+     - a third mixer stage, ahead of the branch point, so both branches are one stage longer
+   * - CORDIC iterations, single and paired
+     - -0.19
+     - 822
+     - one iteration a stage (17 stages, four more than C0); the single ones came within 0.16 ns and are left to repair
+   * - window histories, oldest row to the difference
+     - -0.13
+     - 175
+     - the oldest row is read one beat ahead into a register (Revision C0, History buffers)
+   * - ``rst_n`` to ``m_strain_tvalid``
+     - -0.13
+     - 1
+     - no RTL change: pin to pin across the die in 2.9 ns, met by repeaters (Ports below)
+   * - tracker loop
+     - -0.09
+     - 34
+     - restructured (Unwrap tracker loop below)
+   * - ``m_strain_tready`` to the FIFO output register
+     - -0.07
+     - 83
+     - the pop enable is formed once, beside the pin, and drives only the output register's gate
+   * - reset synchronizer to the lanes (recovery)
+     - +0.03
+     - 12
+     - no RTL change (Crossings and resets below)
+
+The clock-gate enables did not show, because the clocks were ideal. C0's routed layout gives their real margin: the worst enable, a history row gate of lane 2, had 1.63 ns at 9.615 ns, and 4.05 ns of its path is the fan-out of the lane advance register to every gate of the lane. At 8.0 ns that is about 0. D0 therefore keeps one copy of the lane advance register for each stage group of a lane (baseline, mixer and windows, lag branch, each CORDIC, alignment and tracker, gauge, output), each with the same D input and placed at its gates. The copies are parallel, so the advance round trip keeps its length.
+
+With these changes the lane's datapath is 32 stages (C0: 26) and its latency six cycles longer (Pipeline), which ``make latency`` requires. Placed timing is judged again on the changed RTL, and the RTL is frozen once the worst slack at placement is within about 5% of the period.
+
+Unwrap tracker loop
+~~~~~~~~~~~~~~~~~~~
+
+The loop must still take one step per bin per cycle with the B0 hold-off in it, and its registers are ``sdfxtp``, so it has 6.03 ns. B0 kept 1.430 ns of slack behind the reseed select at 9.615 ns (``make b0-reseed``), which would be about -0.19 ns at 8.0 ns. Pipelining is not possible, so the logic is restructured:
+
+* D + ~T and D + T are formed in the last alignment stage and registered, because D and T are known a cycle ahead. The two window sums are then plain two-operand carry trees with ~V, which takes the carry-save level (about 1.2 ns) out of the loop.
+* The comparison's outcome selects between the reseed value and the tracked slope at the registers, and the tracked slope's two candidates are formed beside it, so only the select and its fan-out to the 16 slope and 17 step bits follow the comparison.
+* The hold-off flop and the low flag enter the select as its last gate.
+
+That leaves about 1.2 + 3.0 + 1.0 = 5.2 ns with the hold-off gate, and 0.8 ns for wire. The restructured loop is proved equal to C0's loop, state for state and output for output, for every input and every register state.
+
+Baseline read and SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read data still have a half period, now 4.0 ns. With the figures of Baseline read the margin is 4.00 + 0.50 - 0.58 - 0.10 - 0.47 - 0.30 - 0.13 = 2.92 ns, and the read closes if the macro's real slow-corner delay is up to 3.5 ns, about six times the typical figure. The macro clocks keep their lead of 0.3 to 0.7 ns at ss, behind their gates. The address path has (8.0 - 0.50 - 0.30 - 0.11 - 0.10) / 1.05 - 0.79 = 5.87 ns. The SRAM gates' enables are formed from registers only and had at least 2.0 ns at 9.615 ns in C0, so about 0.4 ns at 8.0 ns. The read enable still comes from the D input of the lane advance register over up to 3.1 mm, and now has the 5.87 ns of the address path.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - path
+     - budget (ns)
+     - spent on
+   * - ``s_bin_*`` inputs to the first register
+     - 8.0 - 3.8 - 0.3 = 3.9
+     - pin wire and the setup of the skid-buffer register (0.68)
+   * - ``s_bin_tready``
+     - 3.9
+     - clock to Q (0.79), pin buffer (0.3) and wire
+   * - ``m_strain_*`` outputs
+     - 8.0 - 4.8 - 0.3 = 2.9
+     - clock to Q (0.79), pin buffer (0.3), wire and the port registers' skew
+   * - ``m_strain_tready``
+     - 2.9
+     - the pop enable and the setup of the output register's gate
+   * - ``s_axil_*``, each way
+     - 16.0 - 8.6 - 0.3 = 7.1
+     - as above, on ``cfg_clk``
+   * - ``rst_n`` to ``m_strain_tvalid``
+     - 8.0 - 4.8 - 0.3 = 2.9
+     - pin to pin, the gating AND and the pin buffer
+   * - ``cfg_clk`` to ``core_clk`` and back
+     - 8.0 - 0.4 = 7.6
+     - an ordinary stage path
+
+The budgets count from the clock's mean arrival at the registers, so the insertion delay drops out, and what is left on the strain side is 2.9 - 0.79 - 0.3 = 1.8 ns for wire and skew. The FIFO and the port registers therefore stay within 100 um of the west pins, and the skid buffer within 100 um of the notch's pins. Paarl-SE interface, Resets, gates ``m_strain_tvalid`` with the ``rst_n`` pin itself, so that path runs from the south edge to the west edge, about 3.4 mm, in 2.9 ns less the gate and pin buffer, which needs repeaters at about 0.6 ns a millimetre and leaves no room for a detour. If repeaters do not meet it, the south pin group moves west along its edge in the same order, which the 7.1 ns of the AXI4-Lite paths allows.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Every path between the clocks is a timed path of one core period, 8.0 ns, with the 0.1 ns skew budget as 0.1 ns more uncertainty each way. The worst crossing had 2.5 ns of setup slack in C0, so it keeps about 0.9 ns. The reset pins keep their bounds of one period of their own clock (8.0 and 16.0 ns). The core reset synchronizer's fan-out into the lanes had +1.78 ns of recovery slack at 9.615 ns in A0, which would be about +0.17 ns at 8.0 ns, and had +0.03 ns at placement with ideal clocks. The synchronizer sits in the hub near the clock's entry, so the lanes' later clocks add to that margin once the tree is built. We leave it to the buffer tree, and if the routed layout fails it, each lane takes its reset through a register of its own, released one cycle after the hub's, which Paarl-SE interface, Resets, would then have to state.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+D0 keeps A0's floorplan: the notch at the northeast corner, the lane tiles with their macro columns, the spine, the hub, the pin edges and pin order. Only the channel width changes, derived by the floorplan script from D0's cell area at 55% as A0's was. With the trial's 1.309 mm2 the channel is 303.6 um and the bounding box 2.093 x 2.989 mm (6.26 mm2, the L 6.11 mm2). The changes above add about 4,000 flops and 2% of cell area, which gives a channel of about 315 um and a bounding box of about 6.35 mm2, under the 7 mm2 limit. The plan's 65% tile bar holds. The trial grew 5.6 points of density in placement, against 3 for C0, so D0 must reach its tiles with less repair, which is what the RTL changes aim at. The met5 strap ends follow the new outline and are written for sign-off from D0's floorplan, and the integration notes give D0's outline, pins and strap ends as an abstract of its own.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+C0 drew 247.3 mW at 104 MHz (run 59), of which 72 mW is the fixed figure of the SRAMs. The rest scales with the clock, 175.3 x 1.202 = 210.7 mW, which gives 282.7 mW at 125 MHz. The CORDIC, lag, mixer, prefetch and advance registers add about 4,000 flops, about 10 mW with their clock leaves, and faster cells cost a few more, so we expect about 295 mW against the 306 mW goal. The power breakdown of C0 is repeated on D0 by class and clock level.
+
+Sign-off run size
+~~~~~~~~~~~~~~~~~
+
+The flat run fits about 150,000 cells in the machine's 48 GB, and C0's 119,794 cells peaked at 16.8 GB in one process. D0 should come to about 135,000 cells with its tree, repair and spares, so it stays one flat level.
 
 Sizing parameter
 ----------------

@@ -688,3 +688,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842 (C0 119,794)
      - 1.376 (C0 1.403)
      - `28-release-1-1.rst`
+   * - 62
+     - b70c75d, D0 constraints on C0's sources
+     - placement (D0 trial at 8.0 ns, ideal clocks)
+     - -0.385
+     - -70.97
+     - not run
+     - not run
+     - not run
+     - 128,216
+     - 1.309 (synthesis)
+     - `29-d0-trial.rst`
