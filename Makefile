@@ -98,7 +98,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: d0-tree d0-bench pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: d0-tree d0-bench d0-lanes signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -812,8 +812,9 @@ handoff-bad-model:
 # session that stops leaves no table, which fails the comparison.
 SIGNOFF_OUT      ?= build/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
 TIMING_COMPARE   ?= $(BUILD)/timing_compare
-# 2% of each mode's clock period (9.615 ns in func, 40 ns in scan_shift)
-TIMING_TOLERANCE := func=0.192 scan_shift=0.8
+# 2% of each mode's clock period (the core clock in func, 40 ns in scan_shift)
+CORE_PERIOD       = $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' $(SDC_FILE))
+TIMING_TOLERANCE  = func=$(shell awk 'BEGIN { printf "%.3f", 0.02 * $(CORE_PERIOD) }') scan_shift=0.8
 SIGNOFF_CORNERS  := slow=ss_100C_1v60 fast=ff_n40C_1v95
 KIT_SRAM_LIB     := $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 
@@ -891,12 +892,66 @@ signoff-c0: free-space
 	if [ -n "$$failed" ]; then echo "make signoff-c0: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-c0: every script and the C0 sign-off run passed"
 
+# D0 is built from synthesis in build/d0 with the same scripts as C0, its LANES = 2 bench, the whole sign-off run of
+# its own configuration, the timing comparison, power breakdown and views, and its abstract against A0's pin edges
+# and order and against the strap ends that its configuration reads.
+D0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency lanes-test rc-compare area-growth
+
+signoff-d0: free-space
+	@$(MAKE) --no-print-directory d0-tree > /dev/null
+	@$(MAKE) --no-print-directory final REVISION=d0
+	@failed=""; \
+	for target in $(D0_SCRIPTS); do $(MAKE) --no-print-directory $$target REVISION=d0 || failed="$$failed $$target"; done; \
+	$(SIGNOFF) run signoff/paarl_se_d0.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off-d0"; \
+	for target in timing-compare power-breakdown handoff; do \
+	    $(MAKE) --no-print-directory $$target REVISION=d0 || failed="$$failed $$target-d0"; done; \
+	test -s build/paarl_se/handoff/$(DESIGN).lef || $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	for target in d0-abstract d0-abstract-bad; do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff-d0: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-d0: every script and the D0 sign-off run passed"
+
+# D0 has an outline of its own: its abstract keeps A0's pins on the same edges in the same order, and its floorplan's
+# met5 strap ends are the ones that signoff/paarl_se_d0_power.toml gives sign-off.
+D0_ABSTRACT_INPUTS = build/paarl_se/handoff/$(DESIGN).lef build/paarl_se/6_final.def $(D0)/handoff/$(DESIGN).lef \
+                     $(D0)/6_final.def $(D0)/2_floorplan.def
+
+# $(1) D0 abstract, $(2) report
+pin_order_compare = python3 flow/abstract_compare.py --order --reference-lef build/paarl_se/handoff/$(DESIGN).lef \
+    --lef $(1) --reference-def build/paarl_se/6_final.def --def $(D0)/6_final.def --report $(2)
+
+d0-abstract:
+	@$(call require,d0-abstract,$(D0_ABSTRACT_INPUTS))
+	@mkdir -p $(D0)/reports
+	@$(call pin_order_compare,$(D0)/handoff/$(DESIGN).lef,$(D0)/reports/pin_order.txt)
+	@python3 flow/power_sources.py --def $(D0)/2_floorplan.def --out $(D0)/reports/power_sources.toml
+	@cmp -s $(D0)/reports/power_sources.toml signoff/paarl_se_d0_power.toml || \
+	    { echo "d0-abstract: FAIL, D0's met5 strap ends differ from signoff/paarl_se_d0_power.toml"; exit 1; }
+	@echo "d0-abstract: PASS, A0's pin edges and order and the strap ends of signoff/paarl_se_d0_power.toml"
+
+# The comparison seen to fail: two strain data pins of D0's abstract swapped.
+d0-abstract-bad:
+	@$(call require,d0-abstract-bad,$(D0_ABSTRACT_INPUTS))
+	@mkdir -p $(D0)/bad
+	@python3 flow/swap_pins.py --lef $(D0)/handoff/$(DESIGN).lef --pin 'm_strain_tdata[0]' --pin 'm_strain_tdata[5]' \
+	    --out $(D0)/bad/$(DESIGN).lef
+	@if $(call pin_order_compare,$(D0)/bad/$(DESIGN).lef,$(D0)/bad/pin_order.txt) > /dev/null; then \
+	    echo "d0-abstract-bad: FAIL, the comparison passed two swapped pins"; exit 1; fi
+	@grep -q "^FAIL edge .*m_strain_tdata\[5\]" $(D0)/bad/pin_order.txt || \
+	    { cat $(D0)/bad/pin_order.txt; echo "d0-abstract-bad: FAIL, not failed on the swapped pins"; exit 1; }
+	@echo "d0-abstract-bad: the comparison fails on the swapped strain data pins"
+
+# The strap ends that D0's sign-off configuration reads, written from D0's floorplan once its outline is set.
+d0-power-sources:
+	@$(call require,d0-power-sources,$(D0)/2_floorplan.def)
+	python3 flow/power_sources.py --def $(D0)/2_floorplan.def --out signoff/paarl_se_d0_power.toml
+
 # FREE SPACE
 # A stage that writes its database to a full disk stops late in the run, so ci and signoff look first. A clean
 # build took 4.3 GB under make ci and 13 GB under make signoff (release run 31).
 FREE_GB ?= 8
 signoff: FREE_GB = 32
 signoff-c0: FREE_GB = 16
+signoff-d0: FREE_GB = 16
 
 free-space:
 	@mkdir -p build
@@ -909,11 +964,15 @@ free-space:
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency c0-route
+    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency c0-route \
+    d0-bench d0-lanes
 
 # C0's flow in CI runs from synthesis through detailed routing, on the copy that c0-bench has just written.
 c0-route:
 	@$(MAKE) --no-print-directory route REVISION=c0
+
+d0-lanes: d0-tree
+	@$(MAKE) --no-print-directory lanes-test REVISION=d0
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.

@@ -10,6 +10,8 @@ parser.add_argument("--lef", required=True, type=Path)
 parser.add_argument("--reference-def", required=True, type=Path)
 parser.add_argument("--def", dest="def_file", required=True, type=Path)
 parser.add_argument("--report", required=True, type=Path)
+parser.add_argument("--order", action="store_true",
+                    help="compare each pin's edge and place in its edge's order, not the outline and shapes")
 args = parser.parse_args()
 
 
@@ -64,7 +66,66 @@ reference_name, reference_head, reference_pins, reference_antennas, reference_ob
 name, head, pins, antennas, obs = read_lef(args.lef)
 faults = []
 
+
+
+def edge_order(pins, die_points, units):
+    # Each pin is put on the outline edge nearest its first shape's centre, and each edge's pins are listed in
+    # their order along it.
+    corners = [(int(x) / units, int(y) / units) for x, y in die_points]
+    edges = {}
+    for pin, (_, _, shapes) in pins.items():
+        rects = [shape[1] for shape in shapes if len(shape) == 2]
+        if not rects:
+            continue
+        x = (rects[0][0] + rects[0][2]) / 2
+        y = (rects[0][1] + rects[0][3]) / 2
+        best = None
+        for index, (start, end) in enumerate(zip(corners, corners[1:] + corners[:1])):
+            if start[0] == end[0]:
+                distance = abs(x - start[0]) if min(start[1], end[1]) <= y <= max(start[1], end[1]) else 1e9
+                along = y
+            else:
+                distance = abs(y - start[1]) if min(start[0], end[0]) <= x <= max(start[0], end[0]) else 1e9
+                along = x
+            if best is None or distance < best[0]:
+                best = (distance, index, along)
+        edges.setdefault(best[1], []).append((best[2], pin))
+    return {index: [pin for _, pin in sorted(row)] for index, row in edges.items()}
+
+
+def die_units(path):
+    with open(path) as def_file:
+        for line in def_file:
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                return int(found.group(1))
+    sys.exit(f"abstract-compare: FAIL, no units in {path}")
+
+
 # OUTLINE
+if args.order:
+    reference_die = read_die(args.reference_def)
+    die = read_die(args.def_file)
+    if len(die) != len(reference_die):
+        faults.append(f"DEF outline of {len(die)} points, reference {len(reference_die)}")
+    order = edge_order(pins, die, die_units(args.def_file))
+    reference_order = edge_order(reference_pins, reference_die, die_units(args.reference_def))
+    for index in sorted(set(order) | set(reference_order)):
+        row, reference_row = order.get(index, []), reference_order.get(index, [])
+        if row != reference_row:
+            place = next((k for k, (a, b) in enumerate(zip(row, reference_row)) if a != b), min(len(row), len(reference_row)))
+            faults.append(f"edge {index}, place {place}: {row[place:place + 2]}, reference {reference_row[place:place + 2]}")
+    for pin in sorted(set(reference_pins) ^ set(pins)):
+        faults.append(f"pin {pin} in one abstract only")
+    lines = [f"{args.lef} against {args.reference_lef}, pin edges and order",
+             f"pins: {len(pins)} here, {len(reference_pins)} in the reference, on {len(order)} edges"]
+    lines += [f"FAIL {fault}" for fault in faults]
+    lines.append(f"PIN ORDER {'FAIL' if faults else 'PASS'}: {len(faults)} differences in pin edges and order")
+    args.report.parent.mkdir(parents=True, exist_ok=True)
+    args.report.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if faults else 0)
+
 if name != reference_name:
     faults.append(f"macro {name}, reference {reference_name}")
 for key in reference_head:

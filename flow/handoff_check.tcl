@@ -287,7 +287,13 @@ if {$view eq "abstract"} {
     }
 
     # CLOCKS AND PORT BUDGETS
-    create_clock -name core_clk -period 9.615 [get_ports clk]
+    # The core period is the revision's own, as its functional SDC gives it.
+    set sdc [open $::env(SDC_FILE)]
+    if {![regexp {create_clock -name core_clk -period ([0-9.]+)} [read $sdc] -> core_period]} {
+        error "no core_clk period in $::env(SDC_FILE)"
+    }
+    close $sdc
+    create_clock -name core_clk -period $core_period [get_ports clk]
     create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 [get_ports cfg_clk]
     set_clock_uncertainty -setup 0.3 [all_clocks]
     set_clock_uncertainty -hold 0.05 [all_clocks]
