@@ -98,7 +98,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: d0-tree d0-bench d0-lanes signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: d0-tree d0-bench d0-lanes signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -285,11 +285,22 @@ equiv: $(CHECK_DIR)/equiv_netlist.v $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 # Two control mutants of the sign-off run survive the bench because no port shows them. Property proofs of each
 # against the original, under the specification's clocks and reset lengths, keep that claim checked. The bad runs
 # weaken one assumption each and must find a difference.
-MUTANT_PROOFS := $(if $(REVISION_SRC),$(REVISION_SRC)/,)tests/formal/mutant_proofs.py
+MUTANT_PROOFS := tests/formal/mutant_proofs.py
 
 mutant-proofs:
 	python3 $(MUTANT_PROOFS) --out $(BUILD)/mutant_proofs
 	python3 $(MUTANT_PROOFS) --bad --out $(BUILD)/mutant_proofs
+
+# C0 MUTANT TESTS
+# Three mutants of C0's sign-off run survive the bench. A unit test of the baseline bank (6) and of the CORDIC (30)
+# must pass on the C0 copy and fail on a copy with the mutant, and the control mutant 94 is proved invisible with
+# the sender and ingress proof of A0's mutant 92, whose bad run must fail. A later revision passes its own copy as
+# C0_MUTANT_SOURCE.
+C0_MUTANT_SOURCE ?= $(C0_SRC)
+
+c0-mutant-tests: c0-tree
+	python3 tests/c0_mutants/c0_mutants.py --source $(C0_MUTANT_SOURCE) --out $(C0)/mutant_tests \
+	    --simulator '$(SIM_RUN)' --models '$(KIT_MODELS) $(CLOCK_GATE_MODEL)'
 
 # METAL-ONLY REVISION B0
 # The B0 sources are A0's with eco/b0.patch applied, in a copy under build/b0 that make rebuilds, so A0's RTL and
@@ -877,7 +888,8 @@ signoff: free-space final
 
 # C0 is built from synthesis in build/c0, with the same scripts and the whole sign-off run of its own
 # configuration, then its views, its power breakdown and its abstract against A0's, which needs A0's views.
-C0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency rc-compare area-growth
+C0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency c0-mutant-tests rc-compare \
+             area-growth
 
 signoff-c0: free-space
 	@$(MAKE) --no-print-directory c0-tree > /dev/null
@@ -964,8 +976,8 @@ free-space:
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency c0-route \
-    d0-bench d0-lanes
+    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency \
+    c0-mutant-tests c0-route d0-bench d0-lanes
 
 # C0's flow in CI runs from synthesis through detailed routing, on the copy that c0-bench has just written.
 c0-route:

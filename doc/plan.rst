@@ -431,7 +431,7 @@ The A0 figures are sign-off's instance power of run 31 at tt on the workload run
 
 The clock network of A0 draws 49.7 mW, sign-off's clock figure: 33.4 mW in 1,538 leaf buffers (703 of them ``clkbuf_16``), 13.6 mW in 526 branch buffers, 1.6 mW in the trunk, taps and pads and 1.1 mW in 152 clock gates. The leaves' internal power per unit of load is about the same for ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, so resizing alone gains little. Most of the clock gain must come from the leaves behind the row gates. Repair buffers take 16.9 mW, and the 1,089 registers with a load enable, which are built as a multiplexer ahead of the scan flop and so are clocked every cycle, take 4.3 mW. The fourth change puts those registers behind clock gates of their own.
 
-The first C0 layouts met the goal by only 1.3 mW and left the lane tiles at 67% against the 65% bar, because the read multiplexers and gates add about 3% of cells to an outline that cannot grow. The fifth change therefore takes fewer CORDIC registers. In iterations 8 to 15 the y path is 20 bits or less, and two iterations took about 8 ns of logic and wire at placement, against the 8.6 ns estimated above for the wide ones, and met timing after the tree. Those eight iterations are taken two to a stage, so each CORDIC has 13 stages instead of 17. The values are unchanged, since only registers go. The lane's datapath becomes 26 stages and its latency four cycles shorter (Pipeline), and the alignment delay of the phase branch stays at 4 stages.
+The first C0 layouts met the goal by only 1.3 mW and left the lane tiles at 67% against the 65% bar, because the read multiplexers and gates add about 3% of cells to an outline that cannot grow. The fifth change therefore takes fewer CORDIC registers. In iterations 8 to 15 the y path is 20 bits or less, and two iterations took about 8 ns of logic and wire at placement, against the 8.6 ns estimated above for the wide ones, and met timing after the tree. Those eight iterations are taken two to a stage, so each CORDIC has 13 stages instead of 17. The values are unchanged, since only registers go. The lane's datapath becomes 26 stages and its latency four cycles shorter (Pipeline), and the alignment delay of the phase branch stays at 4 stages. Sign-off's mutant check found one change that the bench cannot see here: the sign of y after iteration 11 taken as positive in iteration 12's x update. It lowers x by twice y >>> 12, which is zero unless the window sum is above about 1.27 million, while the bench's largest window is about 524,000. Above that the magnitude falls by one or two LSBs, and the phase by one LSB where the lower x flips the sign of y in iteration 14 or 15, so a low flag with a floor just above the amplitude, or a strain value at a large scale, can show it at the ports. The iteration count and widths are therefore not too generous, and ``make c0-mutant-tests`` checks the CORDIC against the model on inputs of that size (runs/ record of the C0 mutant tests).
 
 Even with fewer registers, C0's cells fill about 64.4% of the rows of all six regions once routed, so a tile meets the bar only if the logic is spread within about half a point of even. C0's placement therefore holds the rows of each lane tile beside its macro column, the hub and the spine's two channel sections to densities of their own, set from the density that each region gains after placement, so that the spine takes what the lane tiles and the hub cannot; the floorplan itself is A0's (runs 54 to 56).
 

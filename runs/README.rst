@@ -699,3 +699,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 128,216
      - 1.309 (synthesis)
      - `29-d0-trial.rst`
+   * - 63
+     - 1eb8cf7 and the C0 mutant tests
+     - ``make c0-mutant-tests`` on the C0 copy: the baseline bank and CORDIC unit tests pass on the design and fail on survivors 6 and 30, survivor 94 proved invisible, its bad run fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - C0 119,794
+     - C0 1.403
+     - `30-c0-mutant-tests.rst`

@@ -88,12 +88,12 @@ def substitute(path, old, new):
     path.write_text(text.replace(old, new))
 
 
-def prepare_sources(work, mutant, bad):
+def prepare_sources(work, mutant, bad, rtl=RTL):
     for side in ("original", "mutant"):
         folder = work / side
         folder.mkdir(parents=True)
         for name in mutant["sources"]:
-            shutil.copy(RTL / name, folder / name)
+            shutil.copy(rtl / name, folder / name)
         if bad and mutant["bad_change"]:
             name, old, new = mutant["bad_change"]
             substitute(folder / name, old, new)
@@ -209,19 +209,19 @@ def sby_setting(sby, task, name):
     raise CheckFailed(f"{sby}: no {name} for the {task} task")
 
 
-def run_mutant(number, bad, out, timeout):
-    mutant = MUTANTS[number]
+def run_mutant(number, bad, out, timeout, mutant=None, rtl=RTL):
+    mutant = mutant or MUTANTS[number]
     task = "bad" if bad else "proof"
-    sby = FORMAL / f"mutant_{number}.sby"
+    sby = FORMAL / mutant.get("sby", f"mutant_{number}.sby")
     top = sby_setting(sby, task, "prep -top")
     depth = sby_setting(sby, task, "depth")
     work = out / f"mutant_{number}_{task}"
     if work.exists():
         shutil.rmtree(work)
-    prepare_sources(work, mutant, bad)
+    prepare_sources(work, mutant, bad, rtl)
 
     # The copies are built first, since building them clears the defines
-    defines = mutant["bad_defines"] if bad else []
+    defines = mutant.get("defines", []) + (mutant["bad_defines"] if bad else [])
     commands = f"script {mutant['unit']} :miter; "
     commands += "".join(f"verilog_defines -D{define}; " for define in defines)
     commands += f"script {mutant['unit']} miter:; write_rtlil model_raw.il"

@@ -67,6 +67,9 @@ module settings_miter (
     settings_sender_original original_sender (
         .clk            (clk),
         .rst_n          (rst_n),
+`ifdef SENDER_SCAN_EN
+        .scan_en        (1'b0),
+`endif
         .cfg_rst_core_n (cfg_rst_core_n),
         .commit         (commit),
         .threshold      (threshold),
@@ -112,6 +115,9 @@ module settings_miter (
     settings_sender_mutant mutant_sender (
         .clk            (clk),
         .rst_n          (rst_n),
+`ifdef SENDER_SCAN_EN
+        .scan_en        (1'b0),
+`endif
         .cfg_rst_core_n (cfg_rst_core_n),
         .commit         (commit),
         .threshold      (threshold),
