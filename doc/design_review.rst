@@ -1,7 +1,7 @@
 Paarl-SE design review
 ======================
 
-The plan was read against the requirements alone, and concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept. DR-1 to DR-24 come from the first version of the plan and SR-1 to SR-5 from a second reading of the revised plan. CR-1 to CR-4 come from a separate reading of the plan's Revision C0 section, made before the C0 RTL change, against A0's measured power. The plan (Paarl-SE plan) and Paarl-SE interface carry every fix below.
+The plan was read against the requirements alone, and concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept. DR-1 to DR-24 come from the first version of the plan and SR-1 to SR-5 from a second reading of the revised plan. CR-1 to CR-4 come from a separate reading of the plan's Revision C0 section, made before the C0 RTL change, against A0's measured power. DD-1 to DD-13 come from a reading of the plan's Revision D0 section, made before the D0 RTL change, against the requirements, D0's targets and the kit's Liberty files. The plan (Paarl-SE plan) and Paarl-SE interface carry every fix below.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,68 @@ The plan was read against the requirements alone, and concrete cases were worked
      - minor
      - ``make latency`` wraps the unchanged bench and counts the cycles from the first bin of a region to its first strain beat on the B0 and C0 RTL with the same case: 40 and 36. The histories and gates add no cycle, and the CORDIC change takes four cycles out on purpose, which the check requires.
      - ``make latency``
+   * - DD-1
+     - The strain outputs lose the clock insertion delay. The plan's Ports section for A0 charges about 2.0 ns of insertion against the output budget, which at 8.0 ns leaves 2.9 - 2.0 - 0.79 - 0.3 = -0.19 ns before any wire, and ``s_bin_tready`` 0.81 ns.
+     - serious
+     - The constraints set every port delay against the clock's arrival at a register near the mean of all registers (sign-off's helper for port budgets), from A0 on, so the insertion drops out. Both Ports sections now say so, and the A0 figures were corrected.
+     - sign-off's port budgets at ss on the routed D0
+   * - DD-2
+     - ``rst_n`` to ``m_strain_tvalid`` failed by 0.13 ns in the trial after placement repair had put its repeaters in, so "met by repeaters" is contradicted. The plan's own model (3.4 mm at 0.6 ns/mm, the gate and the pin buffer) is about 0.4 ns optimistic, and D0's wider outline makes the path longer.
+     - serious
+     - D0's floorplan starts the south pin group under lane 2's channel instead of lane 3's, in the same order on the same edge, so ``rst_n`` lies about 2.2 mm from the strain pins. The AXI4-Lite paths to the hub keep a 7.1 ns budget for the longer wires, and the ``cfg_clk`` pads are aimed by the tree step as before.
+     - sign-off timing of the path at ss on the routed D0, ``reset_core``
+   * - DD-3
+     - The 65% tile bar is at risk. C0 went from 55.8% of the rows at synthesis to 64.4% once routed. D0 starts at 55%, and the trial grew 5.6 points in placement alone against 3 for C0, so with C0's growth after placement the tiles reach about 66 to 69%.
+     - serious
+     - The outline stays derived from the synthesized area at 55%, as the targets require. The RTL changes are chosen to take repair off the paths that grew most, and ``make area-growth`` tracks the growth by class. If the routed tiles still exceed 65%, the floorplan is redesigned as the plan's Outline section says.
+     - the floorplan check's tile densities on the routed D0 (``make check-final``)
+   * - DD-4
+     - The power estimate is low for the added flops. The tt Liberty gives ``sdfxtp_1`` 0.040 pJ on its clock pin a cycle, 5.0 uW at 125 MHz, which matches C0's 4.3 mW for 1,089 enable registers. 4,000 flops then take 20 mW with about 7 mW of leaves, for about 310 mW against 306 mW.
+     - serious
+     - The estimate is now about 309 mW before any upsizing, over the goal. D0 adds the fewest flops that each class allows: the mixer's split and the history prefetch stay out unless the stage cannot close with repair, and the lag product's fourth register sits where its width is smallest. The power breakdown of the first D0 layout names the next reduction.
+     - sign-off power at tt on the D0 ``workload`` run, with ``make power-breakdown``
+   * - DD-5
+     - Static IR is not derived again for D0's current. The plan's strap formula with D0's logic power gives 54 mV on the met5 straps alone, more than the 48 mV of 3%.
+     - minor
+     - The formula is a bound, which gives about 43 mV for C0, whose measured worst drop was 4.31 mV (run 59). Scaled by D0's current, area and width (1.26 times), D0's drop is about 5.5 mV, so the grid is kept.
+     - sign-off's static IR on the D0 layout
+   * - DD-6
+     - The reset recovery margin leans on clock skew that a balanced tree removes. About 2.0 ns of the clock paths to the hub synchronizer and to the lane flops is not shared, and 5% OCV on it costs about 0.2 ns, which turns the trial's +0.03 ns into about -0.17 ns.
+     - serious
+     - The trial's reset path was a chain of about 20 repair buffers (7.7 ns), not a repeater tree. A0's +1.78 ns at 9.615 ns was sign-off's figure with propagated clocks and OCV in, which scales to about +0.17 ns. The flow is left to build the net, and a routed failure is fixed first in the flow. A register stage for the lanes' reset would release them a cycle later, which changes the reset timing that Paarl-SE interface states, so it is the last resort.
+     - recovery at ss and ff on the routed D0, ``reset_core`` and ``reset_min``
+   * - DD-7
+     - The added flops are about 8% of the cell area, not 2%: 4,000 ``sdfxtp_1`` at 26.28 um2 are 0.105 mm2 of the trial's 1.309 mm2. At 55% the channel is then about 336 um and the bounding box about 6.45 mm2.
+     - minor
+     - Corrected. The floorplan script derives the outline from the frozen RTL's own area.
+     - D0's floorplan report
+   * - DD-8
+     - The advance copies share one D input, so flat synthesis could merge them back into one register, which would take the clock-gate enables back to about 0 ns.
+     - minor
+     - The synthesis script keeps every register under its own name (Lockstep pipeline and advance), so the copies stay. The count of advance registers per lane in the synthesized netlist is checked once at the RTL freeze.
+     - synthesized netlist of the frozen D0 RTL
+   * - DD-9
+     - A proof of the restructured tracker "for every register state" fails on states that cannot occur: with the sums of D and T registered for one threshold and the bank's threshold changed behind them, C0 and D0 judge the same error differently.
+     - minor
+     - A bank is never loaded while a beat of its region is in the lane (Settings), so the threshold a beat reads at the last alignment stage is the one it reads at the tracker. The proof takes that as its assumption and says so.
+     - the tracker proof, ``tracker``, ``commit`` and ``regions``
+   * - DD-10
+     - The latency grows by six cycles, and a region start that finds both banks in use waits for one. Back-to-back regions a few bins shorter than D0's pipeline, which ran at full rate on C0, now hold ``s_bin_tready`` low, and the bench checks only data.
+     - minor
+     - The interface states that rule in terms of the pipeline, not a length, and the plan's Pipeline table gives each revision's latency. Full regions of 1,536 bins are far longer than either pipeline, so the throughput target stands.
+     - ``make latency``, the bench's region interval
+   * - DD-11
+     - The tracker budget uses the wrong flop type (A0's plan holds the tracker state in ``sdfrtp``), and the loop's sum keeps the 1.2 ns carry-save term that the restructure removes.
+     - minor
+     - The slope, step and hold-off registers of C0's tracker have no reset and are ``sdfxtp`` (run 62's paths), so 6.03 ns stands. The sum is corrected to about 3.0 + 1.0 + 0.5 = 4.5 ns with the hold-off gate.
+     - ``make b0-reseed``-style timing of the loop on the routed D0
+   * - DD-12
+     - The sign-off size is understated. With the added flops, 2% of spares and C0's tree the design has about 137,000 cells before repair and near 145,000 after, close to the 150,000 that fits.
+     - minor
+     - Corrected. At C0's 16.8 GB for 119,794 cells the run needs about 20 GB, and the peak of the D0 run is recorded.
+     - the D0 sign-off run
+   * - DD-13
+     - The output FIFO cannot sit within 100 um of the west pins. About 12,000 to 16,000 um2 of placement area lies that close, and the FIFO, output register and spine register need about 25,000 um2 at 65%.
+     - minor
+     - Only the output register, the pop logic and the gate of the output register must sit beside the pins. The FIFO storage behind them has a full stage.
+     - sign-off's port budgets at ss on the routed D0

@@ -228,7 +228,7 @@ Ports
      - 9.615 - 0.3 = 9.3
      - an ordinary stage path, with the two trees matched within 0.1 ns
 
-The clock insertion delay at the port registers is about 2 ns at ss, an estimate until the tree is built. On the strain side it leaves 4.5 - 2.0 - 0.79 - 0.3 (pin buffer into 20 fF) = 1.4 ns for wire. A route across the die costs about 1 ns with repeaters, so the strain port registers and the FIFO sit at the west end of the spine, beside the pins. On the bin side the input path gains the insertion delay of the capturing clock, but ``s_bin_tready`` keeps only 5.5 - 2.0 - 0.79 - 0.3 = 2.4 ns. The skid buffer that drives it and takes the beats therefore sits at the notch, within 100 um of the pins.
+The constraints set every port delay against the clock's arrival at a register near the mean of all registers (sign-off's helper for port budgets), so the insertion delay drops out, and only the skew of a port register from that mean counts. On the strain side that leaves 4.5 - 0.79 - 0.3 (pin buffer into 20 fF) = 3.4 ns for wire and skew. A route across the die costs about 1 ns with repeaters, so the strain port registers and the FIFO sit at the west end of the spine, beside the pins. ``s_bin_tready`` keeps 5.5 - 0.79 - 0.3 = 4.4 ns, and the skid buffer that drives it and takes the beats sits at the notch, within 100 um of the pins.
 
 Input and output minimum delays are 0 ns, because the neighbours' hold figures are not given. The bin inputs therefore need hold delay of about the clock insertion at ff at their first register, which hold repair adds beside the pins. Ports are driven by ``sky130_fd_sc_hd__buf_4`` (clocks by ``clkbuf_4``) and loaded with 20 fF. Scan-shift port timing is the tester's (Paarl-SE interface, Scan).
 
@@ -525,7 +525,7 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - mixer, baseline and bin to the four products
      - -0.20
      - 214
-     - a third mixer stage, ahead of the branch point, so both branches are one stage longer
+     - a third mixer stage ahead of the branch point, if repair cannot close the stage (DD-4)
    * - CORDIC iterations, single and paired
      - -0.19
      - 822
@@ -533,11 +533,11 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - window histories, oldest row to the difference
      - -0.13
      - 175
-     - the oldest row is read one beat ahead into a register (Revision C0, History buffers)
+     - the oldest row read one beat ahead into a register (Revision C0, History buffers), if repair cannot close the stage (DD-4)
    * - ``rst_n`` to ``m_strain_tvalid``
      - -0.13
      - 1
-     - no RTL change: pin to pin across the die in 2.9 ns, met by repeaters (Ports below)
+     - no RTL change: the south pin group moves west (Ports below)
    * - tracker loop
      - -0.09
      - 34
@@ -564,7 +564,7 @@ The loop must still take one step per bin per cycle with the B0 hold-off in it, 
 * The comparison's outcome selects between the reseed value and the tracked slope at the registers, and the tracked slope's two candidates are formed beside it, so only the select and its fan-out to the 16 slope and 17 step bits follow the comparison.
 * The hold-off flop and the low flag enter the select as its last gate.
 
-That leaves about 1.2 + 3.0 + 1.0 = 5.2 ns with the hold-off gate, and 0.8 ns for wire. The restructured loop is proved equal to C0's loop, state for state and output for output, for every input and every register state.
+That leaves about 3.0 + 1.0 + 0.5 = 4.5 ns with the hold-off gate, and 1.5 ns for wire. The slope, step and hold-off registers have no reset and are ``sdfxtp``. The restructured loop is proved equal to C0's loop, state for state and output for output, for every input and every register state.
 
 Baseline read and SRAM clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,7 +603,7 @@ Ports
      - 8.0 - 0.4 = 7.6
      - an ordinary stage path
 
-The budgets count from the clock's mean arrival at the registers, so the insertion delay drops out, and what is left on the strain side is 2.9 - 0.79 - 0.3 = 1.8 ns for wire and skew. The FIFO and the port registers therefore stay within 100 um of the west pins, and the skid buffer within 100 um of the notch's pins. Paarl-SE interface, Resets, gates ``m_strain_tvalid`` with the ``rst_n`` pin itself, so that path runs from the south edge to the west edge, about 3.4 mm, in 2.9 ns less the gate and pin buffer, which needs repeaters at about 0.6 ns a millimetre and leaves no room for a detour. If repeaters do not meet it, the south pin group moves west along its edge in the same order, which the 7.1 ns of the AXI4-Lite paths allows.
+The budgets count from the clock's arrival at a register near the mean (Ports above), so the insertion delay drops out, and what is left on the strain side is 2.9 - 0.79 - 0.3 = 1.8 ns for wire and skew. The output register, its pop logic and its gate therefore stay within 100 um of the west pins, while the FIFO storage behind them has a full stage, and the skid buffer stays within 100 um of the notch's pins. Paarl-SE interface, Resets, gates ``m_strain_tvalid`` with the ``rst_n`` pin itself, so that path runs from the south edge to the west edge, about 3.4 mm, in 2.9 ns less the gate and pin buffer, which needs repeaters at about 0.6 ns a millimetre. The trial failed it by 0.13 ns with its repeaters in (DD-2), so D0's floorplan starts the south pin group under lane 2's channel instead of lane 3's, on the same edge and in the same order, which puts ``rst_n`` about 2.2 mm from the strain pins. The AXI4-Lite paths to the hub then cross about 1.3 mm more, inside their 7.1 ns.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -613,17 +613,17 @@ Every path between the clocks is a timed path of one core period, 8.0 ns, with t
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-D0 keeps A0's floorplan: the notch at the northeast corner, the lane tiles with their macro columns, the spine, the hub, the pin edges and pin order. Only the channel width changes, derived by the floorplan script from D0's cell area at 55% as A0's was. With the trial's 1.309 mm2 the channel is 303.6 um and the bounding box 2.093 x 2.989 mm (6.26 mm2, the L 6.11 mm2). The changes above add about 4,000 flops and 2% of cell area, which gives a channel of about 315 um and a bounding box of about 6.35 mm2, under the 7 mm2 limit. The plan's 65% tile bar holds. The trial grew 5.6 points of density in placement, against 3 for C0, so D0 must reach its tiles with less repair, which is what the RTL changes aim at. The met5 strap ends follow the new outline and are written for sign-off from D0's floorplan, and the integration notes give D0's outline, pins and strap ends as an abstract of its own.
+D0 keeps A0's floorplan: the notch at the northeast corner, the lane tiles with their macro columns, the spine, the hub, the pin edges and pin order. Only the channel width changes, derived by the floorplan script from D0's cell area at 55% as A0's was. With the trial's 1.309 mm2 the channel is 303.6 um and the bounding box 2.093 x 2.989 mm (6.26 mm2, the L 6.11 mm2). The changes above add about 4,000 flops, about 8% of the cell area (DD-7), which gives a channel of about 336 um and a bounding box of about 6.45 mm2, under the 7 mm2 limit. The plan's 65% tile bar holds. C0 went from 55.8% at synthesis to 64.4% once routed, and the trial grew 5.6 points of density in placement alone, against 3 for C0, so D0 must reach its tiles with less repair, which is what the RTL changes aim at (DD-3). ``make area-growth`` tracks the growth by class, and if a routed tile still exceeds 65%, the floorplan is redesigned as Outline says. The met5 strap ends follow the new outline and are written for sign-off from D0's floorplan, and the integration notes give D0's outline, pins and strap ends as an abstract of its own.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
-C0 drew 247.3 mW at 104 MHz (run 59), of which 72 mW is the fixed figure of the SRAMs. The rest scales with the clock, 175.3 x 1.202 = 210.7 mW, which gives 282.7 mW at 125 MHz. The CORDIC, lag, mixer, prefetch and advance registers add about 4,000 flops, about 10 mW with their clock leaves, and faster cells cost a few more, so we expect about 295 mW against the 306 mW goal. The power breakdown of C0 is repeated on D0 by class and clock level.
+C0 drew 247.3 mW at 104 MHz (run 59), of which 72 mW is the fixed figure of the SRAMs. The rest scales with the clock, 175.3 x 1.202 = 210.7 mW, which gives 282.7 mW at 125 MHz. Each added flop clocked every cycle costs about 5.0 uW on its clock pin at 125 MHz (0.040 pJ a cycle for ``sdfxtp_1`` at tt, which matches C0's 4.3 mW for 1,089 enable registers), so 4,000 flops take about 20 mW, and about 7 mW more in their leaves. That is about 309 mW before any upsizing, over the 306 mW goal (DD-4). D0 therefore adds the fewest flops that each class allows: the mixer's split and the history prefetch go in only if their stages cannot close with repair, and the lag product's fourth register sits where its width is smallest. The power breakdown of C0 is repeated on D0 by class and clock level, and names the next reduction. The static IR drop scales with D0's current, area and width to about 1.26 times C0's measured 4.31 mV (run 59), so the grid is kept (DD-5).
 
 Sign-off run size
 ~~~~~~~~~~~~~~~~~
 
-The flat run fits about 150,000 cells in the machine's 48 GB, and C0's 119,794 cells peaked at 16.8 GB in one process. D0 should come to about 135,000 cells with its tree, repair and spares, so it stays one flat level.
+The flat run fits about 150,000 cells in the machine's 48 GB, and C0's 119,794 cells peaked at 16.8 GB in one process. D0 should come to about 137,000 cells with its tree and spares before repair and near 145,000 after (DD-12), about 20 GB, so it stays one flat level.
 
 Sizing parameter
 ----------------
