@@ -185,7 +185,7 @@ The plan was read against the requirements alone, and concrete cases were worked
    * - DD-2
      - ``rst_n`` to ``m_strain_tvalid`` failed by 0.13 ns in the trial after placement repair had put its repeaters in, so "met by repeaters" is contradicted. The plan's own model (3.4 mm at 0.6 ns/mm, the gate and the pin buffer) is about 0.4 ns optimistic, and D0's wider outline makes the path longer.
      - serious
-     - D0's floorplan starts the south pin group under lane 2's channel instead of lane 3's, in the same order on the same edge, so ``rst_n`` lies about 2.2 mm from the strain pins. The AXI4-Lite paths to the hub keep a 7.1 ns budget for the longer wires, and the ``cfg_clk`` pads are aimed by the tree step as before.
+     - Moving the south pin group under lane 2's channel (same edge, same order, 2.2 mm from the strain pins) was tried and made the path worse after global routing (-0.198 ns, run 65, against -0.047 ns at A0's place, run 64), because repair's repeaters set its delay. The pins stay, and the path is closed in the flow and by the final ECO.
      - sign-off timing of the path at ss on the routed D0, ``reset_core``
    * - DD-3
      - The 65% tile bar is at risk. C0 went from 55.8% of the rows at synthesis to 64.4% once routed. D0 starts at 55%, and the trial grew 5.6 points in placement alone against 3 for C0, so with C0's growth after placement the tiles reach about 66 to 69%.

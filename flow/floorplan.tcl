@@ -249,13 +249,8 @@ pin_row $strain west [expr {($spine_bottom + $spine_top) / 2.0}] 1.36
 set south_group [concat [port_group scan_in*] [port_group scan_out*] scan_en scan_mode rst_n cfg_rst_n cfg_clk \
     [port_group s_axil_aw*] [port_group s_axil_w*] [port_group s_axil_b*] [port_group s_axil_ar*] [port_group s_axil_r*]]
 set south_start [expr {[column_x 3 $channel] + $macro_width + $halo}]
-set south_end $die_width
-if {$south_pin_channel ne ""} {
-    set south_start [expr {[column_x $south_pin_channel $channel] + $macro_width + $halo}]
-    set south_end [expr {$south_start + $channel - 2 * $halo}]
-}
-set south_step [expr {min(1.84, max(0.92, floor(($south_end - $south_start) / [llength $south_group] / 0.46) * 0.46))}]
-pin_row $south_group south [expr {($south_start + $south_end) / 2.0}] $south_step
+set south_step [expr {min(1.84, max(0.92, floor(($die_width - $south_start) / [llength $south_group] / 0.46) * 0.46))}]
+pin_row $south_group south [expr {($south_start + $die_width) / 2.0}] $south_step
 
 set unplaced {}
 foreach term [$block getBTerms] {

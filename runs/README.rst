@@ -710,3 +710,25 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - C0 119,794
      - C0 1.403
      - `30-c0-mutant-tests.rst`
+   * - 64
+     - 3cc45f3, D0 constraints on C0's sources
+     - global routing (D0 trial, C0's placement limits)
+     - -2.227
+     - -402.6
+     - +0.032
+     - 842 (none short)
+     - not run
+     - 128,216
+     - 1.309 (synthesis)
+     - `29-d0-trial.rst`
+   * - 65
+     - 3cc45f3, as run 64 with A0's limits and the south pins under lane 2
+     - global routing (D0 trial)
+     - -2.770
+     - -216.5
+     - -0.068
+     - not read
+     - not run
+     - 128,216
+     - 1.309 (synthesis)
+     - `29-d0-trial.rst`
