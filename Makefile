@@ -98,7 +98,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: d0-tree d0-bench d0-lanes signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: d0-tree d0-bench d0-lanes d0-tracker-proof d0-mutant-tests signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -300,6 +300,11 @@ C0_MUTANT_SOURCE ?= $(C0_SRC)
 
 c0-mutant-tests: c0-tree
 	python3 tests/c0_mutants/c0_mutants.py --source $(C0_MUTANT_SOURCE) --out $(C0)/mutant_tests \
+	    --simulator '$(SIM_RUN)' --models '$(KIT_MODELS) $(CLOCK_GATE_MODEL)'
+
+# The same tests on D0's copy, whose units keep C0's mutated lines
+d0-mutant-tests: d0-tree
+	python3 tests/c0_mutants/c0_mutants.py --source $(D0_SRC) --out $(D0)/mutant_tests \
 	    --simulator '$(SIM_RUN)' --models '$(KIT_MODELS) $(CLOCK_GATE_MODEL)'
 
 # METAL-ONLY REVISION B0
@@ -512,6 +517,15 @@ d0-tree:
 d0-bench: d0-tree
 	$(SIGNOFF) run signoff/paarl_se_d0.toml --only lock,design,bench --out $(D0)/signoff/bench
 
+# D0's unwrap tracker keeps C0's state and function. The proof pairs every register of C0's and D0's alignment
+# stages and tracker, at CORES = 1 and 2, and the bad run must find a copy with one term changed unequal.
+TRACKER_PROOF := python3 tests/formal/tracker_proof.py --reference $(C0_SRC) --revised $(D0_SRC) \
+                 --out $(D0)/tracker_proof
+
+d0-tracker-proof: c0-tree d0-tree
+	$(TRACKER_PROOF)
+	$(TRACKER_PROOF) --bad
+
 # C0 drops into A0's place: its abstract must have A0's outline and pins, and its floorplan A0's met5 strap ends,
 # which are the supply feed points that both sign-off configurations read. Obstructions and antenna figures follow
 # the inside and may differ.
@@ -550,7 +564,7 @@ c0-abstract-bad:
 # the tracker's cycle and add none, C0 takes CORDIC iterations 8 to 15 two to a stage (13 stages where B0 has 17),
 # and D0 adds D0_STAGES.
 LATENCY       := build/latency
-D0_STAGES     ?= 0
+D0_STAGES     ?= 6
 LATENCY_STEPS := B0:A0:0 C0:B0:-4 D0:C0:$(D0_STAGES)
 
 # $(1) label, $(2) source copy
@@ -907,7 +921,8 @@ signoff-c0: free-space
 # D0 is built from synthesis in build/d0 with the same scripts as C0, its LANES = 2 bench, the whole sign-off run of
 # its own configuration, the timing comparison, power breakdown and views, and its abstract against A0's pin edges
 # and order and against the strap ends that its configuration reads.
-D0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency lanes-test rc-compare area-growth
+D0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency lanes-test d0-tracker-proof \
+             d0-mutant-tests rc-compare area-growth
 
 signoff-d0: free-space
 	@$(MAKE) --no-print-directory d0-tree > /dev/null
@@ -977,7 +992,7 @@ free-space:
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
     check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency \
-    c0-mutant-tests c0-route d0-bench d0-lanes
+    c0-mutant-tests c0-route d0-bench d0-lanes d0-tracker-proof d0-mutant-tests
 
 # C0's flow in CI runs from synthesis through detailed routing, on the copy that c0-bench has just written.
 c0-route:

@@ -220,7 +220,7 @@ The plan was read against the requirements alone, and concrete cases were worked
    * - DD-9
      - A proof of the restructured tracker "for every register state" fails on states that cannot occur: with the sums of D and T registered for one threshold and the bank's threshold changed behind them, C0 and D0 judge the same error differently.
      - minor
-     - A bank is never loaded while a beat of its region is in the lane (Settings), so the threshold a beat reads at the last alignment stage is the one it reads at the tracker. The proof takes that as its assumption and says so.
+     - The restructure moved nothing into the alignment stage in the end (plan, Unwrap tracker loop of Revision D0), so the threshold is read where C0 reads it, and the proof pairs the same registers of both versions without any assumption on the banks.
      - the tracker proof, ``tracker``, ``commit`` and ``regions``
    * - DD-10
      - The latency grows by six cycles, and a region start that finds both banks in use waits for one. Back-to-back regions a few bins shorter than D0's pipeline, which ran at full rate on C0, now hold ``s_bin_tready`` low, and the bench checks only data.

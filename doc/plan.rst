@@ -509,11 +509,11 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - gauge, stored scale through the bank select to the product
      - -0.36
      - 87
-     - the scale and gauge length of the beat's bank are selected one stage early into registers, no stage added
+     - the gauge length of the beat's bank is selected one stage early into registers, and the scale on the sum stage's clock, no stage added
    * - lag product, operands to the 35-bit products and their sum
      - -0.35
      - 232
-     - a fourth stage, so the lag branch is one stage longer
+     - a fourth stage (half products of the 19-bit operand, then their sum), so the lag branch is one stage longer
    * - gauge, bank select to the change flags
      - -0.26
      - 35
@@ -521,11 +521,11 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - normalizer to the spectral-shift CORDIC's fold
      - -0.22
      - 8
-     - the fold takes its quadrant from bits registered with the normalized value
+     - the normalizer registers both sign bits, and the fold takes its quadrant from them
    * - mixer, baseline and bin to the four products
      - -0.20
      - 214
-     - a third mixer stage ahead of the branch point, if repair cannot close the stage (DD-4)
+     - a third mixer stage ahead of the branch point: half products of the baseline, then the four products, then the sum and rounding
    * - CORDIC iterations, single and paired
      - -0.19
      - 822
@@ -533,7 +533,7 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - window histories, oldest row to the difference
      - -0.13
      - 175
-     - the oldest row read one beat ahead into a register (Revision C0, History buffers), if repair cannot close the stage (DD-4)
+     - the oldest row read one beat ahead into a register (Revision C0, History buffers)
    * - ``rst_n`` to ``m_strain_tvalid``
      - -0.13
      - 1
@@ -545,26 +545,26 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - ``m_strain_tready`` to the FIFO output register
      - -0.07
      - 83
-     - the pop enable is formed once, beside the pin, and drives only the output register's gate
+     - no RTL change: a gate of its own on the output register put the late ``m_strain_tready`` onto a gate enable, whose early clock failed it by 0.37 ns after global routing (run 66), so the load multiplexers stay
    * - reset synchronizer to the lanes (recovery)
      - +0.03
      - 12
      - no RTL change (Crossings and resets below)
 
-The clock-gate enables did not show, because the clocks were ideal. C0's routed layout gives their real margin: the worst enable, a history row gate of lane 2, had 1.63 ns at 9.615 ns, and 4.05 ns of its path is the fan-out of the lane advance register to every gate of the lane. At 8.0 ns that is about 0. D0 therefore keeps one copy of the lane advance register for each stage group of a lane (baseline, mixer and windows, lag branch, each CORDIC, alignment and tracker, gauge, output), each with the same D input and placed at its gates. The copies are parallel, so the advance round trip keeps its length.
+The clock-gate enables did not show, because the clocks were ideal. C0's routed layout gives their real margin: the worst enable, a history row gate of lane 2, had 1.63 ns at 9.615 ns, and 4.05 ns of its path is the fan-out of the lane advance register to every gate of the lane. At 8.0 ns that is about 0. D0 therefore keeps nine copies of the lane advance register, one for each stage group of a lane (input stage, baseline read select, mixer and windows, lag branch, each CORDIC, alignment and tracker, gauge, output), each with the same D input and placed at its gates. The copies are parallel, so the advance round trip keeps its length.
 
 With these changes the lane's datapath is 32 stages (C0: 26) and its latency six cycles longer (Pipeline), which ``make latency`` requires. Placed timing is judged again on the changed RTL, and the RTL is frozen once the worst slack at placement is within about 5% of the period.
 
 Unwrap tracker loop
 ~~~~~~~~~~~~~~~~~~~
 
-The loop must still take one step per bin per cycle with the B0 hold-off in it, and its registers are ``sdfxtp``, so it has 6.03 ns. B0 kept 1.430 ns of slack behind the reseed select at 9.615 ns (``make b0-reseed``), which would be about -0.19 ns at 8.0 ns. Pipelining is not possible, so the logic is restructured:
+The loop must still take one step per bin per cycle with the B0 hold-off in it. Its slope, step and hold-off registers have no reset and are ``sdfxtp``, so it has 6.03 ns. B0 kept 1.430 ns of slack behind the reseed select at 9.615 ns (``make b0-reseed``), which would be about -0.19 ns at 8.0 ns. Pipelining is not possible, so the logic is restructured.
 
-* D + ~T and D + T are formed in the last alignment stage and registered, because D and T are known a cycle ahead. The two window sums are then plain two-operand carry trees with ~V, which takes the carry-save level (about 1.2 ns) out of the loop.
-* The comparison's outcome selects between the reseed value and the tracked slope at the registers, and the tracked slope's two candidates are formed beside it, so only the select and its fan-out to the 16 slope and 17 step bits follow the comparison.
-* The hold-off flop and the low flag enter the select as its last gate.
+The trial's worst loop path was not the threshold comparison but the slope update. Synthesis had shared the two candidate slopes (error wrapped and not wrapped) in one adder, so the 16-bit wrap comparison ran ahead of two full-adder levels and the carry tree. In D0 each candidate is one carry-save level of V, ~V >> k and the shifted step, with the low carry in the free low bit of the carry row, and a carry tree of its own. The wrap comparison selects between the two sums after their trees, and the reseed select comes last. The loop path is then the slope taps, the ~V >> k select, the carry-save level, a 16-bit carry tree, the wrap select and the reseed select, about 4.5 to 4.75 ns in a synthesis of the tracker alone against 5.1 ns for C0's.
 
-That leaves about 3.0 + 1.0 + 0.5 = 4.5 ns with the hold-off gate, and 1.5 ns for wire. The slope, step and hold-off registers have no reset and are ``sdfxtp``. The restructured loop is proved equal to C0's loop, state for state and output for output, for every input and every register state.
+Forming D + ~T and D + T in the last alignment stage, which this section first proposed, was tried and left out. It took that stage from under 4.0 ns to about 5.1 ns, and it shortened a path that was not critical, since the threshold sums settle about 1 ns before the slope sums.
+
+``make d0-tracker-proof`` proves the loop equal to C0's. It builds C0's and D0's alignment stages and tracker into one miter on the same inputs, pairs every register by name, and shows by k-induction that every pair stays equal, at ``CORES`` = 1 and 2. Its bad run drops the low carry from one candidate and must fail.
 
 Baseline read and SRAM clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

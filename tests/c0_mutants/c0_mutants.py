@@ -122,6 +122,9 @@ def run_test(number, mutated, arguments):
             raise CheckFailed(f"mutant {number}: the model gave no vectors ({error!r})")
         options = [f"-DCORDIC_STAGES={cordic_stages(arguments.source)}", f"+vectors={work / 'vectors.hex'}",
                    f"+count={count}"]
+        # A revision whose normalizer hands the fold its sign bits has the port that carries them
+        if re.search(r"input\s+logic\s+\[1:0\]\s+in_negative", (work / "rtl" / "cordic_vector.sv").read_text()):
+            options.append("-DCORDIC_SIGN_INPUT")
 
     command = shlex.split(arguments.simulator) + ["--top", test["top"]] + options
     command += [str(work / "rtl" / name) for name in test["sources"]]

@@ -26,6 +26,9 @@ module cordic_vector_tb;
         .valid     (valid),
         .x_in      (x_in),
         .y_in      (y_in),
+`ifdef CORDIC_SIGN_INPUT
+        .in_negative ({x_in[23], y_in[23]}),
+`endif
         .angle     (angle),
         .magnitude (magnitude)
     );
