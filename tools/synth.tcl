@@ -30,6 +30,15 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC_FILE)
 
+# Synthesis counts an output's budget from the clock's source, so the tree's depth eats it, while the SDC counts it
+# from the mean arrival at the registers. Every port path then misses by about a nanosecond, and the missed clock is
+# relaxed for every path (FLOW-042). Where the flow asks for it, port paths are left to layout and sign-off, which
+# time them against their real budgets.
+if {$env(SYNTH_UNTIMED_PORTS)} {
+    set_false_path -from [all_inputs]
+    set_false_path -to [all_outputs]
+}
+
 synthesize
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
