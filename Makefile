@@ -51,6 +51,9 @@ export SDC_DIR     := $(abspath $(SDC_SOURCE))
 export SDC_FILE    := $(abspath $(SDC_SOURCE)/func.sdc)
 export SDC_SCAN    := $(abspath $(SDC_SOURCE)/scan_shift.sdc)
 export FLOW_REVISION := $(REVISION)
+# D0's synthesis leaves the port paths to layout (tools/synth.tcl), because at 8.0 ns their false misses relaxed
+# every other path by 1 ns (run 67).
+export SYNTH_UNTIMED_PORTS := $(if $(filter d0,$(REVISION)),1,0)
 REVISION_SETTINGS := $(if $(filter c0 d0,$(REVISION)),flow/c0_settings.tcl) $(if $(filter d0,$(REVISION)),flow/d0_settings.tcl)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export LIB_SLOW    := $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -80,7 +83,7 @@ export DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_
 # STAGE RUNNER
 # A stage runs again only when the hash of its inputs, commands and settings differs from its stamp, because file
 # dates mean nothing in a fresh checkout. $(1) stage, $(2) inputs, $(3) outputs, $(4) commands.
-STAGE_SETTINGS = $(DESIGN) $(NUM_THREADS) $(DONT_USE) $(LIB_SLOW) $(LIB_FAST) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+STAGE_SETTINGS = $(DESIGN) $(NUM_THREADS) $(SYNTH_UNTIMED_PORTS) $(DONT_USE) $(LIB_SLOW) $(LIB_FAST) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
                  $(SRAM_LIB) $(RCX_SLOW) $(RCX_FAST) $(SDC_FILE) $(SDC_SCAN) $(SIGNOFF_SDC_DIR)
 define run_stage
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
