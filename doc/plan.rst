@@ -124,8 +124,8 @@ From pin to pin a beat passes 38 register stages in A0, plus the time it spends 
      - 36
      - four fewer, CORDIC iterations 8 to 15 two to a stage
    * - D0
-     - 42
-     - six more, one CORDIC iteration a stage, a fourth lag-product stage and a third mixer stage
+     - 41
+     - five more, one CORDIC iteration a stage and a fourth lag-product stage
 
 Timing budgets
 --------------
@@ -525,7 +525,7 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - mixer, baseline and bin to the four products
      - -0.20
      - 214
-     - a third mixer stage ahead of the branch point: half products of the baseline, then the four products, then the sum and rounding
+     - none: a third stage (half products of the baseline registered) took the class to -0.05 ns at placement (run 66) but cost about 6.5 mW with its leaves, and without it the class read -0.08 ns after detailed routing (run 68)
    * - CORDIC iterations, single and paired
      - -0.19
      - 822
@@ -533,7 +533,7 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - window histories, oldest row to the difference
      - -0.13
      - 175
-     - the oldest row read one beat ahead into a register (Revision C0, History buffers)
+     - the oldest row read one beat ahead into a register (Revision C0, History buffers); without it the class read -1.23 ns after detailed routing (run 68)
    * - ``rst_n`` to ``m_strain_tvalid``
      - -0.13
      - 1
@@ -553,7 +553,7 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
 
 The clock-gate enables did not show, because the clocks were ideal. C0's routed layout gives their real margin: the worst enable, a history row gate of lane 2, had 1.63 ns at 9.615 ns, and 4.05 ns of its path is the fan-out of the lane advance register to every gate of the lane. At 8.0 ns that is about 0. D0 therefore keeps nine copies of the lane advance register, one for each stage group of a lane (input stage, baseline read select, mixer and windows, lag branch, each CORDIC, alignment and tracker, gauge, output), each with the same D input and placed at its gates. The copies are parallel, so the advance round trip keeps its length.
 
-With these changes the lane's datapath is 32 stages (C0: 26) and its latency six cycles longer (Pipeline), which ``make latency`` requires. Placed timing is judged again on the changed RTL, and the RTL is frozen once the worst slack at placement is within about 5% of the period.
+With these changes the lane's datapath is 31 stages (C0: 26) and its latency five cycles longer (Pipeline), which ``make latency`` requires. Synthesis also leaves the port paths to layout in D0, because it counts an output's budget from the clock's source, so every port path missed by about 1 ns and the missed clock was relaxed for all other paths (run 67). The frozen RTL placed at -0.17 ns of worst slack at ss, 2% of the period (run 69).
 
 Unwrap tracker loop
 ~~~~~~~~~~~~~~~~~~~
@@ -613,12 +613,12 @@ Every path between the clocks is a timed path of one core period, 8.0 ns, with t
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-D0 keeps A0's floorplan: the notch at the northeast corner, the lane tiles with their macro columns, the spine, the hub, the pin edges and pin order. Only the channel width changes, derived by the floorplan script from D0's cell area at 55% as A0's was. With the trial's 1.309 mm2 the channel is 303.6 um and the bounding box 2.093 x 2.989 mm (6.26 mm2, the L 6.11 mm2). The changes above add about 4,000 flops, about 8% of the cell area (DD-7), which gives a channel of about 336 um and a bounding box of about 6.45 mm2, under the 7 mm2 limit. The plan's 65% tile bar holds. C0 went from 55.8% at synthesis to 64.4% once routed, and the trial grew 5.6 points of density in placement alone, against 3 for C0, so D0 must reach its tiles with less repair, which is what the RTL changes aim at (DD-3). ``make area-growth`` tracks the growth by class, and if a routed tile still exceeds 65%, the floorplan is redesigned as Outline says. The met5 strap ends follow the new outline and are written for sign-off from D0's floorplan, and the integration notes give D0's outline, pins and strap ends as an abstract of its own.
+D0 keeps A0's floorplan: the notch at the northeast corner, the lane tiles with their macro columns, the spine, the hub, the pin edges and pin order. Only the channel width changes, derived by the floorplan script from D0's cell area at 55% as A0's was. With the trial's 1.309 mm2 the channel is 303.6 um and the bounding box 2.093 x 2.989 mm (6.26 mm2, the L 6.11 mm2). At the RTL freeze synthesis gives 126,281 cells and 1.376 mm2 of cell area, 5% more than the trial, which sets the channel at 324.30 um and the bounding box at 2134.40 x 2989.28 um (6.38 mm2, the L 6.24 mm2), under the 7 mm2 limit. The plan's 65% tile bar holds. C0 went from 55.8% at synthesis to 64.4% once routed, and the trial grew 5.6 points of density in placement alone, against 3 for C0, so D0 must reach its tiles with less repair, which is what the RTL changes aim at (DD-3). ``make area-growth`` tracks the growth by class, and if a routed tile still exceeds 65%, the floorplan is redesigned as Outline says. The met5 strap ends follow the new outline and are written for sign-off from D0's floorplan, and the integration notes give D0's outline, pins and strap ends as an abstract of its own.
 
 Power estimate
 ~~~~~~~~~~~~~~
 
-C0 drew 247.3 mW at 104 MHz (run 59), of which 72 mW is the fixed figure of the SRAMs. The rest scales with the clock, 175.3 x 1.202 = 210.7 mW, which gives 282.7 mW at 125 MHz. Each added flop clocked every cycle costs about 5.0 uW on its clock pin at 125 MHz (0.040 pJ a cycle for ``sdfxtp_1`` at tt, which matches C0's 4.3 mW for 1,089 enable registers), so 4,000 flops take about 20 mW, and about 7 mW more in their leaves. That is about 309 mW before any upsizing, over the 306 mW goal (DD-4). D0 therefore adds the fewest flops that each class allows: the mixer's split and the history prefetch go in only if their stages cannot close with repair, and the lag product's fourth register sits where its width is smallest. The power breakdown of C0 is repeated on D0 by class and clock level, and names the next reduction. The static IR drop scales with D0's current, area and width to about 1.26 times C0's measured 4.31 mV (run 59), so the grid is kept (DD-5).
+C0 drew 247.3 mW at 104 MHz (run 59), of which 72 mW is the fixed figure of the SRAMs. The rest scales with the clock, 175.3 x 1.202 = 210.7 mW, which gives 282.7 mW at 125 MHz. Each added flop clocked every cycle costs about 5.0 uW on its clock pin at 125 MHz (0.040 pJ a cycle for ``sdfxtp_1`` at tt, which matches C0's 4.3 mW for 1,089 enable registers), so 4,000 flops take about 20 mW, and about 7 mW more in their leaves. That is about 309 mW before any upsizing, over the 306 mW goal (DD-4), and the first layout with every change in drew 312.0 mW (run 67): the flops' clock pins took 62.5 mW against C0's 40.3 mW, and the leaves 34.2 mW against 22.8 mW. D0 therefore adds the fewest flops that each class allows: the mixer's third stage went out again (about 6.5 mW), the history prefetch stays because its stage failed by 1.2 ns without it, and the lag product's fourth register sits where its width is smallest. The power breakdown of C0 is repeated on D0 by class and clock level, and names the next reduction. The static IR drop scales with D0's current, area and width to about 1.26 times C0's measured 4.31 mV (run 59), so the grid is kept (DD-5).
 
 Sign-off run size
 ~~~~~~~~~~~~~~~~~

@@ -236,6 +236,8 @@ proc hold_tracker_spares {report} {
                 incr wrong
                 puts $report "[$flop getName]: nearest leaf $leaf, no free site near tracker $lane where its own leaf is nearest"
             } else {
+                # Held at once, so that the next flop's search does not take the same site.
+                $flop setPlacementStatus FIRM
                 lappend moved $flop
                 lassign [tracker_point [$flop findITerm CLK]] x y
                 puts $report [format "%s: nearest leaf %s, moved to a site at (%.1f, %.1f), %.1f um nearer its own leaf" \

@@ -1,4 +1,4 @@
-include = ["signoff/paarl_se_d0.limits.toml"]
+include = ["signoff/paarl_se_d0.limits.toml", "signoff/paarl_se_d0_power.toml"]
 design = "build/d0/src/design.json"
 patience = 4
 
