@@ -884,8 +884,8 @@ check-route: final
 
 # SIGN-OFF RUN
 # The whole sign-off command and the design's own scripts, on the routed A0 and on the B0 ECO of it, then the
-# hand-off views of both. Every script runs even when one before it fails, and the target fails if any did.
-# SIGNOFF_FLAGS passes --release and --record to both sign-off runs.
+# hand-off views of both, then C0 and D0, each built from synthesis. Every script runs even when one before it
+# fails, and the target fails if any did. SIGNOFF_FLAGS passes --release and --record to every sign-off run.
 SIGNOFF_FLAGS  ?=
 A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv mutant-proofs rc-compare area-growth
 B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-mutant-proofs b0-reseed b0-xor
@@ -900,8 +900,9 @@ signoff: free-space final
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory handoff REVISION=b0 || failed="$$failed handoff-b0"; \
 	$(MAKE) --no-print-directory signoff-c0 || failed="$$failed c0"; \
+	$(MAKE) --no-print-directory signoff-d0 || failed="$$failed d0"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every script and the three sign-off runs passed"
+	echo "make signoff: every script and the four sign-off runs passed"
 
 # C0 is built from synthesis in build/c0, with the same scripts and the whole sign-off run of its own
 # configuration, then its views, its power breakdown and its abstract against A0's, which needs A0's views.
@@ -979,7 +980,7 @@ d0-power-sources:
 # A stage that writes its database to a full disk stops late in the run, so ci and signoff look first. A clean
 # build took 4.3 GB under make ci and 13 GB under make signoff (release run 31).
 FREE_GB ?= 8
-signoff: FREE_GB = 32
+signoff: FREE_GB = 40
 signoff-c0: FREE_GB = 16
 signoff-d0: FREE_GB = 16
 

@@ -732,3 +732,75 @@ The lane latency of each revision is in Paarl-SE plan, Pipeline. The IR drop was
 timing models of C0 are checked against C0's own timing session by ``make handoff REVISION=c0`` as A0's are, and the
 exceptions at the pins are the same. The clock reaches C0's registers about 0.9 ns earlier than A0's at ss (run 59; run 50's layout was 0.3 ns later), so a chip tree
 balanced to A0's models must be balanced again to C0's. The SRAM figures rest on the macro's typical-only view and are estimates.
+
+Revision D0
+-----------
+
+D0 is the 125 MHz grade of the block, with C0's function and ports (125 MHz grade D0, and Paarl-SE plan, section
+Revision D0). It is not a drop-in for A0: its outline is wider, so the notch pins and the south pins sit further
+east, and the chip must take D0's own abstract, models, netlist and parasitics. The notch keeps A0's size. The
+figures are from the routed layout of run 70 (commit 1a82b59), which is not signed off yet; the outline, pins and
+strap ends are those of its floorplan and stay fixed from D0's RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vertex
+     - x
+     - y
+   * - southwest corner
+     - 0.00
+     - 0.00
+   * - southeast corner
+     - 2134.40
+     - 0.00
+   * - notch, east end of its south edge
+     - 2134.40
+     - 1572.16
+   * - notch, inner corner
+     - 2034.40
+     - 1572.16
+   * - notch, north end of its west edge
+     - 2034.40
+     - 2989.28
+   * - northwest corner
+     - 0.00
+     - 2989.28
+
+The bounding box is 6.380 mm2 and the L 6.238 mm2. The lane columns of lanes 1 and 3 stand 43.24 um further east
+than A0's, because each channel is 324.30 um wide against 281.06 um, and the spine and the macros' heights are
+A0's.
+
+Every pin keeps A0's name, layer, shape, edge and order, which ``make d0-abstract`` checks on every build. The 83
+pins of the west edge keep A0's places. The 133 pins of the notch's two edges lie 86.48 um further east than in A0,
+as the notch does, and the 131 pins of the south edge 64.86 um further east, at A0's pitches. The met5 straps keep
+A0's heights and widths. Below the notch they run to the east edge at x = 2134.40 um, and above it they stop at
+x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power.toml``, 218 ``VDD`` and 220
+``VSS`` strap ends).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - D0 (run 70)
+   * - ``core_clk`` and ``cfg_clk``
+     - 125 MHz (8.0 ns) and 62.5 MHz (16.0 ns), ``cfg_clk`` divided by two from the same source, 0.1 ns of skew between the pins each way
+   * - port budgets
+     - A0's in ns: 3.8 ns on the bin stream, 4.8 ns on the strain stream, 8.6 ns each way on AXI4-Lite
+   * - lane latency
+     - Paarl-SE plan, Pipeline
+   * - power at tt, workload run
+     - 315.4 mW, 85.6 mW of it in the SRAMs (goal 306 mW, not met)
+   * - static IR drop, worst rail
+     - 0.341% (6.13 mV)
+   * - share of the 3% left for the chip grid
+     - 2.66%
+   * - ``core_clk`` insertion at the registers, ss (mean, sign-off)
+     - 5.78 ns
+   * - reset and scan
+     - as A0, six chains
+
+The IR drop was computed as for A0, at D0's own strap ends, with D0's activity. D0's views are built and read back
+by ``make handoff REVISION=d0``, whose model comparison passed on run 70's layout (3,768 arcs in three corners, none
+kinder than the block by more than 10 ps). Until D0 passes sign-off, its views describe a layout that misses setup
+by 0.113 ns at ss on the strain port's ready path, and the chip must not sign off against them.

@@ -68,6 +68,14 @@ faults = []
 
 
 
+def finish(lines, verdict):
+    lines = lines + [f"FAIL {fault}" for fault in faults] + [verdict]
+    args.report.parent.mkdir(parents=True, exist_ok=True)
+    args.report.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if faults else 0)
+
+
 def edge_order(pins, die_points, units):
     # Each pin is put on the outline edge nearest its first shape's centre, and each edge's pins are listed in
     # their order along it.
@@ -117,14 +125,9 @@ if args.order:
             faults.append(f"edge {index}, place {place}: {row[place:place + 2]}, reference {reference_row[place:place + 2]}")
     for pin in sorted(set(reference_pins) ^ set(pins)):
         faults.append(f"pin {pin} in one abstract only")
-    lines = [f"{args.lef} against {args.reference_lef}, pin edges and order",
-             f"pins: {len(pins)} here, {len(reference_pins)} in the reference, on {len(order)} edges"]
-    lines += [f"FAIL {fault}" for fault in faults]
-    lines.append(f"PIN ORDER {'FAIL' if faults else 'PASS'}: {len(faults)} differences in pin edges and order")
-    args.report.parent.mkdir(parents=True, exist_ok=True)
-    args.report.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    sys.exit(1 if faults else 0)
+    finish([f"{args.lef} against {args.reference_lef}, pin edges and order",
+            f"pins: {len(pins)} here, {len(reference_pins)} in the reference, on {len(order)} edges"],
+           f"PIN ORDER {'FAIL' if faults else 'PASS'}: {len(faults)} differences in pin edges and order")
 
 if name != reference_name:
     faults.append(f"macro {name}, reference {reference_name}")
@@ -153,14 +156,9 @@ if not pins:
 antenna_changes = sum(antennas[pin] != reference_antennas[pin] for pin in set(pins) & set(reference_pins))
 
 # REPORT
-lines = [f"{args.lef} against {args.reference_lef}",
-         f"outline: SIZE {' '.join(head['SIZE'] or [])}, DEF outline of {len(die)} points",
-         f"pins: {len(pins)} here, {len(reference_pins)} in the reference",
-         f"not compared: antenna figures (differ on {antenna_changes} pins), obstructions ({obs} here, "
-         f"{reference_obs} in the reference)"]
-lines += [f"FAIL {fault}" for fault in faults]
-lines.append(f"ABSTRACT COMPARE {'FAIL' if faults else 'PASS'}: {len(faults)} differences in outline and pins")
-args.report.parent.mkdir(parents=True, exist_ok=True)
-args.report.write_text("\n".join(lines) + "\n")
-print("\n".join(lines))
-sys.exit(1 if faults else 0)
+finish([f"{args.lef} against {args.reference_lef}",
+        f"outline: SIZE {' '.join(head['SIZE'] or [])}, DEF outline of {len(die)} points",
+        f"pins: {len(pins)} here, {len(reference_pins)} in the reference",
+        f"not compared: antenna figures (differ on {antenna_changes} pins), obstructions ({obs} here, "
+        f"{reference_obs} in the reference)"],
+       f"ABSTRACT COMPARE {'FAIL' if faults else 'PASS'}: {len(faults)} differences in outline and pins")

@@ -342,16 +342,21 @@ if {$view eq "layout"} {
         }
         return ""
     }
+    # The writer may give pins data indexes of different lengths, so each pin is timed at its own steps only.
+    set steps [tcl::mathfunc::max {*}[lmap values [dict values $data_index] { llength $values }]]
     set shifts {}
-    for {set step 0} {$step < [llength [lindex [dict values $data_index] 0]]} {incr step} {
+    for {set step 0} {$step < $steps} {incr step} {
         foreach port [dict keys $clock_of] {
             set_input_transition $clock_index [get_ports $port]
         }
         dict for {pin values} $data_index {
-            set_input_transition [lindex $values $step] [get_ports $pin]
+            if {$step < [llength $values]} {
+                set_input_transition [lindex $values $step] [get_ports $pin]
+            }
         }
         foreach check $checks {
             lassign $check pin clock kind edge - rows
+            if {$step >= [llength [dict get $data_index $pin]]} continue
             set figure [pin_check $pin $edge $clock $kind]
             if {$figure eq ""} continue
             regexp {"([^"]*)"} [lindex $lines [lindex $rows 3]] -> row

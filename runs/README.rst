@@ -732,3 +732,69 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 128,216
      - 1.309 (synthesis)
      - `29-d0-trial.rst`
+   * - 66
+     - 3cc45f3 with the first D0 RTL patch (uncommitted)
+     - global routing (8.0 ns)
+     - -0.623
+     - -10.68
+     - +0.076
+     - not read
+     - not run
+     - 128,460
+     - 1.399 (synthesis)
+     - `31-d0-rtl-freeze.rst`
+   * - 67
+     - 7b7d70a, then fa3e039 (ports left to layout in synthesis)
+     - final; sign-off's power only (312.0 mW)
+     - -1.504
+     - -11.47
+     - +0.048
+     - 199 (none short)
+     - not read
+     - 128,062
+     - 1.391 (synthesis)
+     - `31-d0-rtl-freeze.rst`
+   * - 68
+     - fa3e039 with the mixer stage and prefetch out (uncommitted)
+     - final
+     - -1.558
+     - -59.5
+     - +0.047
+     - 247 (none short)
+     - not read
+     - 127,954
+     - 1.374 (synthesis)
+     - `31-d0-rtl-freeze.rst`
+   * - 69
+     - 1a82b59, D0 RTL freeze
+     - final
+     - -0.113
+     - -1.63
+     - +0.056
+     - 141 (none short)
+     - not read
+     - 126,281
+     - 1.376 (synthesis)
+     - `31-d0-rtl-freeze.rst`
+   * - 70
+     - 1a82b59, ``make signoff-d0`` on run 69's layout
+     - D0 sign-off: SIGNOFF FAIL paarl_se_d0, 26 passed
+     - -0.113
+     - -1.625
+     - +0.056
+     - not read
+     - 0
+     - 126,281
+     - 1.573
+     - `32-d0-first-signoff.rst`
+   * - 71
+     - 1a82b59 with other tile limits and 2.2% spares (second working tree)
+     - global routing stopped: 948 tracks of overflow, 6 edges short
+     - not read
+     - not read
+     - not read
+     - 948 (6 short)
+     - not run
+     - 126,281
+     - 1.376 (synthesis)
+     - `32-d0-first-signoff.rst`
