@@ -567,7 +567,7 @@ c0-abstract-bad:
 # the tracker's cycle and add none, C0 takes CORDIC iterations 8 to 15 two to a stage (13 stages where B0 has 17),
 # and D0 adds D0_STAGES.
 LATENCY       := build/latency
-D0_STAGES     ?= 5
+D0_STAGES     ?= 4
 LATENCY_STEPS := B0:A0:0 C0:B0:-4 D0:C0:$(D0_STAGES)
 
 # $(1) label, $(2) source copy

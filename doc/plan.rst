@@ -124,8 +124,8 @@ From pin to pin a beat passes 38 register stages in A0, plus the time it spends 
      - 36
      - four fewer, CORDIC iterations 8 to 15 two to a stage
    * - D0
-     - 41
-     - five more, one CORDIC iteration a stage and a fourth lag-product stage
+     - 40
+     - four more, one CORDIC iteration a stage
 
 Timing budgets
 --------------
@@ -513,7 +513,7 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
    * - lag product, operands to the 35-bit products and their sum
      - -0.35
      - 232
-     - a fourth stage (half products of the 19-bit operand, then their sum), so the lag branch is one stage longer
+     - none at the end: a fourth stage (half products of the 19-bit operand, then their sum) took the class to -0.11 ns at placement, but it went out again for power once synthesis timed the stage without the ports' false misses (run 72)
    * - gauge, bank select to the change flags
      - -0.26
      - 35
@@ -553,7 +553,7 @@ C0's sources were synthesized with D0's constraints and placed in an outline der
 
 The clock-gate enables did not show, because the clocks were ideal. C0's routed layout gives their real margin: the worst enable, a history row gate of lane 2, had 1.63 ns at 9.615 ns, and 4.05 ns of its path is the fan-out of the lane advance register to every gate of the lane. At 8.0 ns that is about 0. D0 therefore keeps nine copies of the lane advance register, one for each stage group of a lane (input stage, baseline read select, mixer and windows, lag branch, each CORDIC, alignment and tracker, gauge, output), each with the same D input and placed at its gates. The copies are parallel, so the advance round trip keeps its length.
 
-With these changes the lane's datapath is 31 stages (C0: 26) and its latency five cycles longer (Pipeline), which ``make latency`` requires. Synthesis also leaves the port paths to layout in D0, because it counts an output's budget from the clock's source, so every port path missed by about 1 ns and the missed clock was relaxed for all other paths (run 67). The frozen RTL placed at -0.17 ns of worst slack at ss, 2% of the period (run 69).
+With these changes the lane's datapath is 30 stages (C0: 26) and its latency four cycles longer (Pipeline), which ``make latency`` requires. Synthesis also leaves the port paths to layout in D0, because it counts an output's budget from the clock's source, so every port path missed by about 1 ns and the missed clock was relaxed for all other paths (run 67). The frozen RTL placed at -0.17 ns of worst slack at ss, 2% of the period (run 69).
 
 Unwrap tracker loop
 ~~~~~~~~~~~~~~~~~~~
@@ -618,7 +618,7 @@ D0 keeps A0's floorplan: the notch at the northeast corner, the lane tiles with 
 Power estimate
 ~~~~~~~~~~~~~~
 
-C0 drew 247.3 mW at 104 MHz (run 59), of which 72 mW is the fixed figure of the SRAMs. The rest scales with the clock, 175.3 x 1.202 = 210.7 mW, which gives 282.7 mW at 125 MHz. Each added flop clocked every cycle costs about 5.0 uW on its clock pin at 125 MHz (0.040 pJ a cycle for ``sdfxtp_1`` at tt, which matches C0's 4.3 mW for 1,089 enable registers), so 4,000 flops take about 20 mW, and about 7 mW more in their leaves. That is about 309 mW before any upsizing, over the 306 mW goal (DD-4), and the first layout with every change in drew 312.0 mW (run 67): the flops' clock pins took 62.5 mW against C0's 40.3 mW, and the leaves 34.2 mW against 22.8 mW. D0 therefore adds the fewest flops that each class allows: the mixer's third stage went out again (about 6.5 mW), the history prefetch stays because its stage failed by 1.2 ns without it, and the lag product's fourth register sits where its width is smallest. The power breakdown of C0 is repeated on D0 by class and clock level, and names the next reduction. The static IR drop scales with D0's current, area and width to about 1.26 times C0's measured 4.31 mV (run 59), so the grid is kept (DD-5).
+C0 drew 247.3 mW at 104 MHz (run 59), of which 72 mW is the fixed figure of the SRAMs. The rest scales with the clock, 175.3 x 1.202 = 210.7 mW, which gives 282.7 mW at 125 MHz. Each added flop clocked every cycle costs about 5.0 uW on its clock pin at 125 MHz (0.040 pJ a cycle for ``sdfxtp_1`` at tt, which matches C0's 4.3 mW for 1,089 enable registers), so 4,000 flops take about 20 mW, and about 7 mW more in their leaves. That is about 309 mW before any upsizing, over the 306 mW goal (DD-4), and the first layout with every change in drew 312.0 mW (run 67): the flops' clock pins took 62.5 mW against C0's 40.3 mW, and the leaves 34.2 mW against 22.8 mW. D0 therefore adds the fewest flops that each class allows: the mixer's third stage went out again (about 6.5 mW), the history prefetch stays because its stage failed by 1.2 ns without it, and the lag product's fourth stage went out after the freeze (run 72: 303.1 mW, and setup -0.142 ns before any tuning of the flow). Pairing CORDIC iterations 12 to 15 as well gave 299.8 mW but placed at -1.45 ns, so the CORDIC keeps one iteration a stage. The power breakdown of C0 is repeated on D0 by class and clock level, and names the next reduction. The static IR drop scales with D0's current, area and width to about 1.26 times C0's measured 4.31 mV (run 59), so the grid is kept (DD-5).
 
 Sign-off run size
 ~~~~~~~~~~~~~~~~~

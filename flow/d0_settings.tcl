@@ -2,3 +2,12 @@
 # D0's channel width was derived from its cell area at RTL freeze (1,376,479 um2 at 55%, 2134.40 x 2989.28 um) and
 # is held from then on, as A0's is.
 set channel_width 324.30
+
+# SPARE CELLS
+# The islands aim at 2.2% of the cell area: C0's 2.1% gave 1.99% of D0's final cells (run 70).
+set spare_share 0.022
+
+# CLOCK LEAVES
+# Sign-off read 152.5 ps of clock slew at tt on one leaf that the route stage had left near C0's 0.2 ns at ss
+# (run 70), against its 150 ps, so D0's leaves aim at 0.19 ns.
+set leaf_slew_aim 0.19
