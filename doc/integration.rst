@@ -739,7 +739,7 @@ Revision D0
 D0 is the 125 MHz grade of the block, with C0's function and ports (125 MHz grade D0, and Paarl-SE plan, section
 Revision D0). It is not a drop-in for A0: its outline is wider, so the notch pins and the south pins sit further
 east, and the chip must take D0's own abstract, models, netlist and parasitics. The notch keeps A0's size. The
-figures are from the routed layout of run 70 (commit 1a82b59), which is not signed off yet; the outline, pins and
+figures are from the routed layout of run 73 (commit 5356e0b), which is not signed off yet; the outline, pins and
 strap ends are those of its floorplan and stay fixed from D0's RTL freeze on.
 
 .. list-table::
@@ -782,7 +782,7 @@ x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power
    :header-rows: 1
 
    * - item
-     - D0 (run 70)
+     - D0 (run 73)
    * - ``core_clk`` and ``cfg_clk``
      - 125 MHz (8.0 ns) and 62.5 MHz (16.0 ns), ``cfg_clk`` divided by two from the same source, 0.1 ns of skew between the pins each way
    * - port budgets
@@ -790,17 +790,17 @@ x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power
    * - lane latency
      - Paarl-SE plan, Pipeline
    * - power at tt, workload run
-     - 315.4 mW, 85.6 mW of it in the SRAMs (goal 306 mW, not met)
+     - 303.2 mW, 85.8 mW of it in the SRAMs (goal 306 mW)
    * - static IR drop, worst rail
-     - 0.341% (6.13 mV)
+     - 0.326% (5.86 mV)
    * - share of the 3% left for the chip grid
-     - 2.66%
+     - 2.67%
    * - ``core_clk`` insertion at the registers, ss (mean, sign-off)
-     - 5.78 ns
+     - 6.64 ns
    * - reset and scan
      - as A0, six chains
 
 The IR drop was computed as for A0, at D0's own strap ends, with D0's activity. D0's views are built and read back
-by ``make handoff REVISION=d0``, whose model comparison passed on run 70's layout (3,768 arcs in three corners, none
+by ``make handoff REVISION=d0``, whose model comparison passed on runs 70 and 73 (3,768 arcs in three corners, none
 kinder than the block by more than 10 ps). Until D0 passes sign-off, its views describe a layout that misses setup
-by 0.113 ns at ss on the strain port's ready path, and the chip must not sign off against them.
+by up to 0.076 ns at ss on two paths, and the chip must not sign off against them.

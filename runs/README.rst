@@ -798,3 +798,36 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 126,281
      - 1.376 (synthesis)
      - `32-d0-first-signoff.rst`
+   * - 72
+     - 1a82b59 with the lag product's fourth stage out (A) and CORDIC pairs 12 to 15 (B), second trees
+     - final; sign-off's power only
+     - A -0.142, B -0.652
+     - A -0.30, B -10.8
+     - A +0.044, B +0.041
+     - A 86, B 158 (none short)
+     - not read
+     - A 125,691, B not read
+     - A 1.360, B 1.353 (synthesis)
+     - `33-d0-power-and-second-signoff.rst`
+   * - 73
+     - 5356e0b, ``make signoff-d0``
+     - D0 sign-off: SIGNOFF FAIL paarl_se_d0, 26 passed, two setup paths
+     - -0.076
+     - -0.258
+     - +0.049
+     - not read
+     - 0
+     - 125,691
+     - 1.513
+     - `33-d0-power-and-second-signoff.rst`
+   * - 74
+     - 32161b5, clean clone
+     - ``make ci`` (CI rehearsal) in 19.6 minutes; A0, B0 and C0 netlists and DEF files identical to release 1.1
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - 110,842 (C0 119,794)
+     - 1.376 (C0 1.403)
+     - `33-d0-power-and-second-signoff.rst`
