@@ -11,3 +11,9 @@ set spare_share 0.022
 # Sign-off read 152.5 ps of clock slew at tt on one leaf that the route stage had left near C0's 0.2 ns at ss
 # (run 70), against its 150 ps, so D0's leaves aim at 0.19 ns.
 set leaf_slew_aim 0.19
+
+# PORT NETS
+# Placement's repair put two buffers on rst_n's net ahead of its port buffer and moved that buffer 454 um from the
+# pin, so the path that gates m_strain_tvalid from the pin missed by 0.076 ns (run 73). The nets from the pins to
+# their own port buffers are held as they are.
+set port_nets_held 1

@@ -54,6 +54,9 @@ foreach bterm [$block getBTerms] {
     set inst [[lindex $terms 0] getInst]
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} {
         $inst setDoNotTouch 1
+        if {$port_nets_held} {
+            $net setDoNotTouch 1
+        }
         incr port_buffers
     }
 }
