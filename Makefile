@@ -101,7 +101,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: d0-tree d0-bench d0-lanes d0-tracker-proof d0-mutant-tests signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: pictures-d0 d0-tree d0-bench d0-lanes d0-route d0-tracker-proof d0-mutant-tests signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -996,7 +996,7 @@ free-space:
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
     check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency \
-    c0-mutant-tests c0-route d0-bench d0-lanes d0-tracker-proof d0-mutant-tests
+    c0-mutant-tests c0-route d0-bench d0-lanes d0-tracker-proof d0-mutant-tests d0-route
 
 # C0's flow in CI runs from synthesis through detailed routing, on the copy that c0-bench has just written.
 c0-route:
@@ -1004,6 +1004,10 @@ c0-route:
 
 d0-lanes: d0-tree
 	@$(MAKE) --no-print-directory lanes-test REVISION=d0
+
+# D0's flow in CI runs from synthesis through detailed routing, on the copy that d0-bench has just written.
+d0-route:
+	@$(MAKE) --no-print-directory route REVISION=d0
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.
@@ -1015,6 +1019,10 @@ pictures:
 pictures-c0:
 	@$(call require,pictures-c0,$(C0)/reports/6_final.png)
 	magick $(C0)/reports/6_final.png -resize 450x -colors 16 -strip doc/img/routed_c0.png
+
+pictures-d0:
+	@$(call require,pictures-d0,$(D0)/reports/6_final.png)
+	magick $(D0)/reports/6_final.png -resize 450x -colors 16 -strip doc/img/routed_d0.png
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -17,3 +17,7 @@ set leaf_slew_aim 0.19
 # pin, so the path that gates m_strain_tvalid from the pin missed by 0.076 ns (run 73). The nets from the pins to
 # their own port buffers are held as they are.
 set port_nets_held 1
+
+# rst_n gates m_strain_tvalid from pin to pin in 3.2 ns, and with the port nets held the path still read -0.019 ns
+# (run 77). Both ports' buffers are buf_12 from the route stage on.
+set strong_port_buffers {rst_n m_strain_tvalid}

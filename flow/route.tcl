@@ -35,6 +35,19 @@ proc report_timing_to {file} {
         -digits 3 >> $file
 }
 
+# PORT BUFFER SIZES
+# A revision may name ports whose paths run from pin to pin across the die. Their held buffers take a stronger cell
+# here rather than before placement, which would draw another placement, and the legalizer makes room by the pin.
+if {[llength $strong_port_buffers]} {
+    foreach port $strong_port_buffers {
+        set inst [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+        $inst setDoNotTouch 0
+        replace_cell $inst sky130_fd_sc_hd__buf_12
+        $inst setDoNotTouch 1
+    }
+    detailed_placement
+}
+
 # GLOBAL ROUTE
 # Capacity is cut on met1 and met2 for pin access, and the cuts are set here alone so that placement never saw
 # them. The rails are already out of met1's capacity, so its cut is 0.2, and a cut of 0.3 left the lane 3 data

@@ -91,6 +91,7 @@ set port_buffers_at_pins 0
 set sram_lead_aim 0.55
 set channel_width 281.06
 set port_nets_held 0
+set strong_port_buffers {}
 set south_pin_channel {}
 if {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) in {c0 d0}} {
     source $::env(FLOW_DIR)/c0_settings.tcl
