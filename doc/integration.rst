@@ -739,7 +739,7 @@ Revision D0
 D0 is the 125 MHz grade of the block, with C0's function and ports (125 MHz grade D0, and Paarl-SE plan, section
 Revision D0). It is not a drop-in for A0: its outline is wider, so the notch pins and the south pins sit further
 east, and the chip must take D0's own abstract, models, netlist and parasitics. The notch keeps A0's size. The
-figures are from the routed layout of run 73 (commit 5356e0b), which is not signed off yet; the outline, pins and
+figures are from the routed layout of run 79 (commit 6373e01), which passed sign-off; the outline, pins and
 strap ends are those of its floorplan and stay fixed from D0's RTL freeze on.
 
 .. list-table::
@@ -782,7 +782,7 @@ x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power
    :header-rows: 1
 
    * - item
-     - D0 (run 73)
+     - D0 (run 79)
    * - ``core_clk`` and ``cfg_clk``
      - 125 MHz (8.0 ns) and 62.5 MHz (16.0 ns), ``cfg_clk`` divided by two from the same source, 0.1 ns of skew between the pins each way
    * - port budgets
@@ -790,17 +790,17 @@ x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power
    * - lane latency
      - Paarl-SE plan, Pipeline
    * - power at tt, workload run
-     - 303.2 mW, 85.8 mW of it in the SRAMs (goal 306 mW)
+     - 304.2 mW, 85.8 mW of it in the SRAMs (goal 306 mW)
    * - static IR drop, worst rail
-     - 0.326% (5.86 mV)
+     - 0.340% (6.11 mV)
    * - share of the 3% left for the chip grid
-     - 2.67%
+     - 2.66%
    * - ``core_clk`` insertion at the registers, ss (mean, sign-off)
-     - 6.64 ns
+     - 5.96 ns
    * - reset and scan
      - as A0, six chains
 
 The IR drop was computed as for A0, at D0's own strap ends, with D0's activity. D0's views are built and read back
-by ``make handoff REVISION=d0``, whose model comparison passed on runs 70 and 73 (3,768 arcs in three corners, none
-kinder than the block by more than 10 ps). Until D0 passes sign-off, its views describe a layout that misses setup
-by up to 0.076 ns at ss on two paths, and the chip must not sign off against them.
+by ``make handoff REVISION=d0``, whose model comparison passed on runs 70, 73 and 79 (3,768 arcs in three corners, none
+kinder than the block by more than 10 ps). The path from ``rst_n`` to ``m_strain_tvalid`` crosses the block from the south edge to the west edge with
+0.035 ns to spare at ss (run 79), so the chip's own delay on either pin beyond the port budgets comes off that margin.

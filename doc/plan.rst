@@ -603,7 +603,7 @@ Ports
      - 8.0 - 0.4 = 7.6
      - an ordinary stage path
 
-The budgets count from the clock's arrival at a register near the mean (Ports above), so the insertion delay drops out, and what is left on the strain side is 2.9 - 0.79 - 0.3 = 1.8 ns for wire and skew. The output register, its pop logic and its gate therefore stay within 100 um of the west pins, while the FIFO storage behind them has a full stage, and the skid buffer stays within 100 um of the notch's pins. Paarl-SE interface, Resets, gates ``m_strain_tvalid`` with the ``rst_n`` pin itself, so that path runs from the south edge to the west edge, about 3.4 mm, in 2.9 ns less the gate and pin buffer, which needs repeaters at about 0.6 ns a millimetre. The trial failed it by 0.13 ns at placement with its repeaters in (DD-2). With the south pin group centred under lane 2's channel, in the same order on the same edge, ``rst_n`` lay 2.2 mm from the strain pins, yet the path read -0.198 ns after global routing (run 65), against -0.047 ns from A0's pin place 3.2 mm away (run 64). Repair had put a buffer about every 150 um, at 0.25 ns each, so its repeaters and not the distance set the delay. The pins therefore stay where A0 has them, and the path is closed in the flow. On the frozen RTL placement's repair had also put two buffers ahead of ``rst_n``'s own port buffer and moved it 454 um from the pin (run 73, -0.076 ns), so D0 holds the nets from the pins to their port buffers as they are (run 75, -0.019 ns).
+The budgets count from the clock's arrival at a register near the mean (Ports above), so the insertion delay drops out, and what is left on the strain side is 2.9 - 0.79 - 0.3 = 1.8 ns for wire and skew. The output register, its pop logic and its gate therefore stay within 100 um of the west pins, while the FIFO storage behind them has a full stage, and the skid buffer stays within 100 um of the notch's pins. Paarl-SE interface, Resets, gates ``m_strain_tvalid`` with the ``rst_n`` pin itself, so that path runs from the south edge to the west edge, about 3.4 mm, in 2.9 ns less the gate and pin buffer, which needs repeaters at about 0.6 ns a millimetre. The trial failed it by 0.13 ns at placement with its repeaters in (DD-2). With the south pin group centred under lane 2's channel, in the same order on the same edge, ``rst_n`` lay 2.2 mm from the strain pins, yet the path read -0.198 ns after global routing (run 65), against -0.047 ns from A0's pin place 3.2 mm away (run 64). Repair had put a buffer about every 150 um, at 0.25 ns each, so its repeaters and not the distance set the delay. The pins therefore stay where A0 has them, and the path is closed in the flow. On the frozen RTL placement's repair had also put two buffers ahead of ``rst_n``'s own port buffer and moved it 454 um from the pin (run 73, -0.076 ns), so D0 holds the nets from the pins to their port buffers as they are (run 75, -0.019 ns), and gives the two ports' buffers ``buf_12`` from the route stage on (run 79, +0.035 ns).
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~

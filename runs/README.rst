@@ -831,3 +831,69 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842 (C0 119,794)
      - 1.376 (C0 1.403)
      - `33-d0-power-and-second-signoff.rst`
+   * - 75
+     - 8402141's settings (port nets held), second tree
+     - final
+     - -0.019
+     - -0.019
+     - +0.038
+     - not read
+     - not read
+     - 125,691
+     - 1.376 (synthesis)
+     - `34-d0-port-nets.rst`
+   * - 76
+     - as run 75 with buf_12 port buffers before placement, second tree
+     - final
+     - -1.260
+     - -29.3
+     - +0.076
+     - not read
+     - not read
+     - 125,691
+     - not read
+     - `34-d0-port-nets.rst`
+   * - 77
+     - 8402141, ``make signoff-d0 SIGNOFF_FLAGS=--record``
+     - D0 sign-off: SIGNOFF FAIL paarl_se_d0, 28 passed, one path
+     - -0.019
+     - -0.019
+     - +0.038
+     - not read
+     - 0
+     - 125,691
+     - 1.514
+     - `34-d0-port-nets.rst`
+   * - 78
+     - 6373e01's settings (buf_12 port buffers from the route stage), second tree
+     - final
+     - +0.034
+     - 0
+     - +0.045
+     - not read
+     - not read
+     - 125,691
+     - 1.514
+     - `34-d0-port-nets.rst`
+   * - 79
+     - 6373e01, ``make signoff-d0 SIGNOFF_FLAGS=--record``
+     - D0 sign-off: SIGNOFF PASS paarl_se_d0, 29 passed; every project script passed
+     - +0.035
+     - 0
+     - +0.045
+     - not read
+     - 0
+     - 125,691
+     - 1.514
+     - `34-d0-port-nets.rst`
+   * - 80
+     - 6373e01, clean clone
+     - ``make ci`` (CI rehearsal) in 26.1 minutes; release 1.1's A0, B0 and C0 and run 79's D0 netlist and routed DEF rebuilt byte for byte
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - A0 110,842, D0 125,691
+     - 1.376 (A0)
+     - `34-d0-port-nets.rst`

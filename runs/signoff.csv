@@ -41,3 +41,17 @@ paarl_se_c0,setup_slack_ns,0.187375
 paarl_se_c0,synth_cells,119794
 paarl_se_c0,timed_endpoints,95126
 paarl_se_c0,wire_length_um,5.38638e+06
+paarl_se_d0,bench_region_interval_cycles,1536
+paarl_se_d0,cell_area_um2,1.51418e+06
+paarl_se_d0,core_area_um2,6.38032e+06
+paarl_se_d0,die_area_um2,6.38032e+06
+paarl_se_d0,excepted_endpoints,62
+paarl_se_d0,exceptions,10
+paarl_se_d0,hold_slack_ns,0.044571
+paarl_se_d0,max_delays_ns,24
+paarl_se_d0,period_ns,8
+paarl_se_d0,power_mw,304.239
+paarl_se_d0,setup_slack_ns,0.034629
+paarl_se_d0,synth_cells,125691
+paarl_se_d0,timed_endpoints,104531
+paarl_se_d0,wire_length_um,5.57255e+06
