@@ -117,4 +117,11 @@ D0's flow through detailed routing among its steps, rebuilt release 1.1's A0, B0
 for byte (fce8b9f1d7a6, 99bcfbc2b0b6, 7c13672a516e, 4794cf6ec2dd, 9ada7044e697), and D0's netlist and routed DEF as
 run 79's (c3584ee15f1f, 0ecb1f0f7156).
 
+Run 81 was ``signoff run signoff/paarl_se_d0.toml --release`` on run 79's build, with its own output folder:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS paarl_se_d0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run: the release run of all four revisions from a clean checkout.

@@ -897,3 +897,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - A0 110,842, D0 125,691
      - 1.376 (A0)
      - `34-d0-port-nets.rst`
+   * - 81
+     - 6373e01, run 79's build, ``signoff run signoff/paarl_se_d0.toml --release``
+     - D0 release bars: SIGNOFF PASS paarl_se_d0, 30 passed, record 16 of 16
+     - +0.035
+     - 0
+     - +0.045
+     - not read
+     - 0
+     - 125,691
+     - 1.514
+     - `34-d0-port-nets.rst`
