@@ -740,7 +740,8 @@ D0 is the 125 MHz grade of the block, with C0's function and ports (125 MHz grad
 Revision D0). It is not a drop-in for A0: its outline is wider, so the notch pins and the south pins sit further
 east, and the chip must take D0's own abstract, models, netlist and parasitics. The notch keeps A0's size. The
 figures are from the routed layout of run 79 (commit 6373e01), which passed sign-off; the outline, pins and
-strap ends are those of its floorplan and stay fixed from D0's RTL freeze on.
+strap ends are those of its floorplan and stay fixed from D0's RTL freeze on. Release 1.2 (run 82, commit e039507)
+rebuilt that netlist and DEF byte for byte from a clean checkout and passed them with the release bars.
 
 .. list-table::
    :header-rows: 1

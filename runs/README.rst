@@ -908,3 +908,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 125,691
      - 1.514
      - `34-d0-port-nets.rst`
+   * - 82
+     - e039507, clean checkout
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--release`` of A0, B0, C0 and D0 in 158 minutes; SIGNOFF PASS paarl_se (30), paarl_se-b0 (31), paarl_se_c0 (30) and paarl_se_d0 (30), records 16 of 16 each; netlists and DEF files those of runs 31, 59 and 79
+     - +0.075 (A0), +0.082 (B0), +0.187 (C0), +0.035 (D0)
+     - 0
+     - +0.056 (A0, B0), +0.084 (C0), +0.045 (D0)
+     - none short
+     - 0
+     - 110,842 (C0 119,794, D0 125,691)
+     - 1.376 (C0 1.403, D0 1.514)
+     - `35-release-1-2.rst`
