@@ -113,3 +113,7 @@ and the C0 mutant tests on C0's and D0's copies, passed, each bad run failing as
 1.2; the commits after it change documents only.
 
 The run's memory was not measured. It ran alone on the machine, as run 60 did.
+
+Run 83 was ``.ci/run`` on a clean clone of e4046a8 (release 1.2 plus these documents) with an empty home folder:
+``make ci`` passed in 22.4 minutes (1,343 s), with C0's and D0's flows through detailed routing, and its A0, B0, C0
+and D0 netlists and DEF files had the hashes above.

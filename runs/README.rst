@@ -919,3 +919,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842 (C0 119,794, D0 125,691)
      - 1.376 (C0 1.403, D0 1.514)
      - `35-release-1-2.rst`
+   * - 83
+     - e4046a8, clean clone
+     - ``make ci`` (CI rehearsal) in 22.4 minutes; A0, B0, C0 and D0 netlists and DEF files those of run 82
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - A0 110,842, D0 125,691
+     - 1.376 (A0)
+     - `35-release-1-2.rst`
