@@ -12,6 +12,10 @@ PNR_CMD       = $(PNR_EXE) -exit -no_init
 # does not. Every layout session sources this file.
 export PNR_TIMING_HOOK := $(abspath tools/timing_hook.tcl)
 
+# Setup repair on routed wires is a command of the layout tool's own: the routing and ECO scripts source this file
+# and call its procedure.
+export PNR_ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
+
 # EXTRACTION
 # The layout tool's extraction reads about a quarter more capacitance than sign-off's on the same layout and rules,
 # so the final parasitics come from OpenROAD's.
