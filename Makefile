@@ -101,7 +101,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: pictures-d0 d0-tree d0-bench d0-lanes d0-route d0-tracker-proof d0-mutant-tests signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: synth-revised eco pictures-d0 d0-tree d0-bench d0-lanes d0-route d0-tracker-proof d0-mutant-tests signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs b0-mutant-tests synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -122,11 +122,34 @@ $(RTL_LIST): FORCE
 
 FORCE:
 
-# SYNTHESIS
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SRAM_LIB) $(SDC_FILE) $(SYNTH_SCRIPT)
+# LAYOUT BASE
+# The stages from synthesis to routing build a revision from its sources with the register file's ECO patch taken
+# back out (eco/cfg_reset_a0.patch, and eco/cfg_reset_c0.patch for C0 and D0), which keeps the placement and
+# routes that were signed off before it. The ECO stage then brings the routed database to the revision's own RTL.
+BASE_PATCH     := eco/cfg_reset_$(if $(filter c0 d0,$(REVISION)),c0,a0).patch
+BASE_SRC       := $(BUILD)/base
+BASE_RTL_FILES := $(addprefix $(BASE_SRC)/,$(notdir $(RTL_FILES)))
+BASE_RTL_LIST  := $(abspath $(BUILD))/base_rtl.f
 
-synth: $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
-	$(call run_stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.v,$(SYNTH_CMD))
+$(BASE_RTL_LIST): FORCE
+	@rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
+	@cp $(RTL_FILES) $(BASE_SRC)/
+	@patch -s -d $(BASE_SRC) -p2 -R --no-backup-if-mismatch < $(BASE_PATCH)
+	@printf '%s\n' $(abspath $(BASE_RTL_FILES)) > $@
+
+# SYNTHESIS
+SYNTH_INPUTS = $(BASE_RTL_LIST) $(BASE_RTL_FILES) $(SRAM_LIB) $(SDC_FILE) $(SYNTH_SCRIPT)
+
+synth: $(BASE_RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.v,RTL_LIST=$(BASE_RTL_LIST) $(SYNTH_CMD))
+
+# The revision's own RTL, synthesized for the ECO stage
+REVISED        := $(RESULTS)/eco
+REVISED_INPUTS  = $(RTL_LIST) $(RTL_FILES) $(SRAM_LIB) $(SDC_FILE) $(SYNTH_SCRIPT)
+
+synth-revised: $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
+	$(call run_stage,synth_revised,$(REVISED_INPUTS),$(REVISED)/1_synth.v,mkdir -p $(REVISED)/reports && \
+	    RESULTS_DIR=$(abspath $(REVISED)) REPORTS_DIR=$(abspath $(REVISED))/reports $(SYNTH_CMD))
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/floorplan.tcl \
@@ -154,17 +177,37 @@ cts: place
 # ROUTING
 # Global routing and its repair, the gate on the router's capacity, then detailed routing in a second session.
 ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl $(REVISION_SETTINGS) flow/route.tcl flow/detail_route.tcl flow/tracker_spares.tcl \
-               flow/congestion.py tools/route_gate.sh
+               flow/congestion.py tools/route_gate.sh tools/routed_repair.tcl
 
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb $(RESULTS)/5_route.def,\
 	    $(PNR_CMD) flow/route.tcl && $(call ROUTE_GATE,$(LOGS)/route.log) && $(PNR_CMD) flow/detail_route.tcl)
 
+# REGISTER FILE ECO
+# The state elements of the register file whose cones read other leaves in the revised synthesis take their cones
+# from it on the routed database (flow/cone_eco.py writes the edits, flow/cone_eco.tcl makes them and routes what
+# they touched). The reference netlist is the base synthesis with the same cones from the revised one, for the
+# sign-off equivalence check.
+ECO_SCOPE  := u_hub.u_regfile.*
+ECO_INPUTS  = $(RESULTS)/5_route.def $(RESULTS)/1_synth.v $(REVISED)/1_synth.v $(SDC_FILE) flow/setup.tcl \
+              $(REVISION_SETTINGS) flow/cone_eco.py flow/cone_eco.tcl flow/b0_reference.py tests/scan/netlist.tcl \
+              tools/routed_repair.tcl
+
+eco: route synth-revised
+	$(call run_stage,eco,$(ECO_INPUTS),$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.def $(RESULTS)/5_3_reference.v,\
+	    CHECK_DB=$(abspath $(RESULTS))/5_route.odb CHECK_NETLIST=$(abspath $(RESULTS))/5_route.v \
+	        $(PNR_CMD) tests/scan/netlist.tcl && \
+	    python3 flow/cone_eco.py --routed $(RESULTS)/5_route.v --revised $(REVISED)/1_synth.v --scope '$(ECO_SCOPE)' \
+	        --prefix cfg_eco_ --out $(RESULTS)/5_3_eco_edits.tcl --report $(REPORTS)/5_3_eco_edits.txt && \
+	    ECO_EDITS=$(abspath $(RESULTS))/5_3_eco_edits.tcl $(PNR_CMD) flow/cone_eco.tcl && \
+	    python3 flow/b0_reference.py --a0 $(RESULTS)/1_synth.v --b0 $(REVISED)/1_synth.v --scope '$(ECO_SCOPE)' --replace-ports \
+	        --out $(RESULTS)/5_3_reference.v --report $(REPORTS)/5_3_reference.txt)
+
 # FINAL VIEWS AND GDS
 # The stream takes every cell and macro from the kit's GDS, placed and wired as the routed DEF gives them.
 GDS_LIBRARIES = $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 LAYER_MAP     = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-FINAL_INPUTS  = $(RESULTS)/5_route.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/final.tcl flow/extract.tcl \
+FINAL_INPUTS  = $(RESULTS)/5_3_eco.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/final.tcl flow/extract.tcl \
                 flow/final_timing.tcl flow/gds.py flow/picture.tcl
 
 # $(1) DEF, $(2) SPEF, $(3) corner, $(4) extraction rules
@@ -174,7 +217,7 @@ extract_final = $(call extract,$(RESULTS)/6_final.def,$(RESULTS)/6_final_$(1).sp
 GDS_ARGS = --top $(DESIGN) --map $(LAYER_MAP) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
     $(addprefix --gds ,$(GDS_LIBRARIES))
 
-final: route
+final: eco
 	$(call run_stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds,\
 	    $(PNR_CMD) flow/final.tcl && \
 	    $(call extract_final,slow,$(RCX_SLOW)) && $(call extract_final,fast,$(RCX_FAST)) && \
@@ -232,7 +275,7 @@ early-check: place
 CHECK_STAGE    ?= 6_final
 CHECK_DB       ?= $(RESULTS)/$(CHECK_STAGE).odb
 CHECK_DIR      ?= $(if $(REVISION_SRC),$(BUILD),build)/netcheck/$(CHECK_STAGE)
-SCAN_REPORT    ?= $(REPORTS)/scan_chains.txt
+SCAN_REPORT    ?= $(REPORTS)/5_3_scan_chains.txt
 NETLIST_MODELS  = $(CELL_MODELS) $(KIT_MODELS)
 SIM_TIMEOUT    := 600
 
@@ -285,29 +328,52 @@ equiv: $(CHECK_DIR)/equiv_netlist.v $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 	@$(call EQUIV_RUN,$(CHECK_DIR)/equiv,$(CHECK_DIR)/equiv_netlist.v,equiv $(CHECK_STAGE))
 
 # MUTANT PROOFS
-# Two control mutants of the sign-off run survive the bench because no port shows them. Property proofs of each
-# against the original, under the specification's clocks and reset lengths, keep that claim checked. The bad runs
-# weaken one assumption each and must find a difference.
+# A control mutant of the sign-off run survives the bench because no port shows it. A property proof of it against
+# the original, under the specification's clocks and reset lengths, keeps that claim checked. The bad run weakens
+# one assumption and must find a difference.
 MUTANT_PROOFS := tests/formal/mutant_proofs.py
 
 mutant-proofs:
 	python3 $(MUTANT_PROOFS) --out $(BUILD)/mutant_proofs
 	python3 $(MUTANT_PROOFS) --bad --out $(BUILD)/mutant_proofs
 
+# MUTANT TESTS
+# Sign-off's mutant 11 inverts the enable of the register file's command registers, so a capture is judged by the
+# copy of the core reset one cfg_clk cycle early, which the bench never sees. The capture command test of
+# tests/regfile_mutants must pass on rtl/ and fail on a copy with the mutant.
+.PHONY: mutant-tests
+mutant-tests:
+	python3 tests/c0_mutants/c0_mutants.py --revision a0 --source . --out $(BUILD)/mutant_tests \
+	    --simulator '$(SIM_RUN)' --models '$(KIT_MODELS) $(CLOCK_GATE_MODEL)'
+
+# CONFIGURATION RESET PROOF
+# No register but the first stage of the configuration reset synchronizer may sample cfg_rst_n, and a request that
+# the falling pin may have caught must never reach the core. The check lists what the pin reaches in the hub, then
+# proves the property by k-induction, on rtl/ or with REVISION=c0 or d0 on that revision's copy. The bad runs put
+# the pin back into the write address handshake and let a write act on the edge after its handshake.
+CFG_RESET_PROOF  := tests/formal/cfg_reset_proof.py
+CFG_RESET_SOURCE ?= $(if $(REVISION_SRC),$(REVISION_SRC),.)
+CFG_RESET_OUT    ?= $(BUILD)/cfg_reset_proof
+
+.PHONY: cfg-reset-proof b0-cfg-reset-proof c0-cfg-reset-proof d0-cfg-reset-proof
+cfg-reset-proof:
+	python3 $(CFG_RESET_PROOF) --source $(CFG_RESET_SOURCE) --out $(CFG_RESET_OUT)
+	python3 $(CFG_RESET_PROOF) --source $(CFG_RESET_SOURCE) --out $(CFG_RESET_OUT) --bad
+
 # C0 MUTANT TESTS
-# Three mutants of C0's sign-off run survive the bench. A unit test of the baseline bank (6) and of the CORDIC (30)
-# must pass on the C0 copy and fail on a copy with the mutant, and the control mutant 94 is proved invisible with
-# the sender and ingress proof of A0's mutant 92, whose bad run must fail. A later revision passes its own copy as
-# C0_MUTANT_SOURCE.
+# Four mutants of C0's sign-off run survive the bench. A unit test of the baseline bank (6) and of the CORDIC (30)
+# and the capture command test of the block (12, A0's mutant 11) must pass on the C0 copy and fail on a copy with
+# the mutant, and the control mutant 93 is proved invisible with the sender and ingress proof of A0's mutant 91,
+# whose bad run must fail. A later revision passes its own copy as C0_MUTANT_SOURCE.
 C0_MUTANT_SOURCE ?= $(C0_SRC)
 
 c0-mutant-tests: c0-tree
 	python3 tests/c0_mutants/c0_mutants.py --source $(C0_MUTANT_SOURCE) --out $(C0)/mutant_tests \
 	    --simulator '$(SIM_RUN)' --models '$(KIT_MODELS) $(CLOCK_GATE_MODEL)'
 
-# The same tests on D0's copy, whose units keep C0's mutated lines
+# The same tests on D0's copy, whose units keep C0's mutated lines and numbers
 d0-mutant-tests: d0-tree
-	python3 tests/c0_mutants/c0_mutants.py --source $(D0_SRC) --out $(D0)/mutant_tests \
+	python3 tests/c0_mutants/c0_mutants.py --revision d0 --source $(D0_SRC) --out $(D0)/mutant_tests \
 	    --simulator '$(SIM_RUN)' --models '$(KIT_MODELS) $(CLOCK_GATE_MODEL)'
 
 # METAL-ONLY REVISION B0
@@ -334,7 +400,7 @@ b0-bench: b0-tree
 # The ECO fails on a router or antenna violation, an unrouted net, a changed li1 shape, or a cell that was added,
 # moved or resized. Its GDS is merged as the final stage merges A0's.
 B0_START_DEF     ?= $(B0_START:.odb=.def)
-B0_SCAN_START    ?= $(REPORTS)/scan_chains.txt
+B0_SCAN_START    ?= $(REPORTS)/5_3_scan_chains.txt
 B0_OUTPUTS        = $(addprefix $(B0)/6_b0,.odb .def .v _equiv.v _slow.spef _fast.spef .gds) \
                     $(addprefix $(B0)/reports/,eco_b0.txt scan_chains.txt 6_b0.png)
 
@@ -369,6 +435,21 @@ b0-mutant-proofs: b0-tree
 	python3 $(B0_SRC)/tests/formal/mutant_proofs.py --out $(B0)/mutant_proofs
 	python3 $(B0_SRC)/tests/formal/mutant_proofs.py --bad --out $(B0)/mutant_proofs
 
+# B0 MUTANT TESTS
+# Two mutants of B0's sign-off run survive the bench: one opens lane 0's lag product gate in every cycle (13), and
+# one is A0's mutant 11 in the register file (12). A unit test of the lag product and the capture command test must
+# pass on the B0 copy, or on the copy named by B0_MUTANT_SOURCE, and fail on a copy with the mutant.
+B0_MUTANT_SOURCE ?= $(B0_SRC)
+
+b0-mutant-tests: b0-tree
+	python3 tests/c0_mutants/c0_mutants.py --revision b0 --source $(B0_MUTANT_SOURCE) --out $(B0)/mutant_tests \
+	    --simulator '$(SIM_RUN)' --models '$(KIT_MODELS) $(CLOCK_GATE_MODEL)'
+
+# B0 CONFIGURATION RESET PROOF
+b0-cfg-reset-proof: b0-tree
+	python3 $(CFG_RESET_PROOF) --source $(B0_SRC) --out $(B0)/cfg_reset_proof
+	python3 $(CFG_RESET_PROOF) --source $(B0_SRC) --out $(B0)/cfg_reset_proof --bad
+
 # B0 REFERENCE NETLIST
 # Sign-off's equivalence check compares B0's ECO netlist with files.synth. flow/b0_reference.py writes it from A0's
 # synthesized netlist, taking the state elements whose logic B0 changes, with their cones, from the stage synthesis
@@ -377,9 +458,9 @@ b0-mutant-proofs: b0-tree
 B0_REFERENCE := $(B0)/reference/paarl_se_b0.v
 
 b0-reference:
-	@$(call require,b0-reference,$(RESULTS)/1_synth.v $(B0)/equiv/synth/1_synth.v)
+	@$(call require,b0-reference,$(RESULTS)/5_3_reference.v $(B0)/equiv/synth/1_synth.v)
 	@mkdir -p $(B0)/reference
-	python3 flow/b0_reference.py --a0 $(RESULTS)/1_synth.v --b0 $(B0)/equiv/synth/1_synth.v --out $(B0_REFERENCE) \
+	python3 flow/b0_reference.py --a0 $(RESULTS)/5_3_reference.v --b0 $(B0)/equiv/synth/1_synth.v --out $(B0_REFERENCE) \
 	    --report $(B0)/reference/report.txt
 
 # B0 FREEZE
@@ -887,8 +968,10 @@ check-route: final
 # hand-off views of both, then C0 and D0, each built from synthesis. Every script runs even when one before it
 # fails, and the target fails if any did. SIGNOFF_FLAGS passes --release and --record to every sign-off run.
 SIGNOFF_FLAGS  ?=
-A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv mutant-proofs rc-compare area-growth
-B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-mutant-proofs b0-reseed b0-xor
+A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv mutant-proofs mutant-tests cfg-reset-proof \
+                  rc-compare area-growth
+B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-mutant-proofs b0-mutant-tests b0-cfg-reset-proof \
+                  b0-reseed b0-xor
 
 signoff: free-space final
 	@failed=""; \
@@ -906,8 +989,8 @@ signoff: free-space final
 
 # C0 is built from synthesis in build/c0, with the same scripts and the whole sign-off run of its own
 # configuration, then its views, its power breakdown and its abstract against A0's, which needs A0's views.
-C0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency c0-mutant-tests rc-compare \
-             area-growth
+C0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency c0-mutant-tests cfg-reset-proof \
+             rc-compare area-growth
 
 signoff-c0: free-space
 	@$(MAKE) --no-print-directory c0-tree > /dev/null
@@ -926,7 +1009,7 @@ signoff-c0: free-space
 # its own configuration, the timing comparison, power breakdown and views, and its abstract against A0's pin edges
 # and order and against the strap ends that its configuration reads.
 D0_SCRIPTS = check-final check-spares clock-report scan-sim reset-sim equiv latency lanes-test d0-tracker-proof \
-             d0-mutant-tests rc-compare area-growth
+             d0-mutant-tests cfg-reset-proof rc-compare area-growth
 
 signoff-d0: free-space
 	@$(MAKE) --no-print-directory d0-tree > /dev/null
@@ -995,19 +1078,28 @@ free-space:
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report mutant-proofs b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs c0-bench latency \
-    c0-mutant-tests c0-route d0-bench d0-lanes d0-tracker-proof d0-mutant-tests d0-route
+    check-final clock-report mutant-proofs mutant-tests cfg-reset-proof b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs \
+    b0-mutant-tests b0-cfg-reset-proof c0-bench latency c0-mutant-tests c0-cfg-reset-proof c0-route d0-bench d0-lanes d0-tracker-proof \
+    d0-mutant-tests d0-cfg-reset-proof d0-route
 
-# C0's flow in CI runs from synthesis through detailed routing, on the copy that c0-bench has just written.
+# C0's flow in CI runs from synthesis through detailed routing and the ECO stage, on the copy that c0-bench has just
+# written.
 c0-route:
-	@$(MAKE) --no-print-directory route REVISION=c0
+	@$(MAKE) --no-print-directory eco REVISION=c0
+
+c0-cfg-reset-proof: c0-tree
+	@$(MAKE) --no-print-directory cfg-reset-proof REVISION=c0
+
+d0-cfg-reset-proof: d0-tree
+	@$(MAKE) --no-print-directory cfg-reset-proof REVISION=d0
 
 d0-lanes: d0-tree
 	@$(MAKE) --no-print-directory lanes-test REVISION=d0
 
-# D0's flow in CI runs from synthesis through detailed routing, on the copy that d0-bench has just written.
+# D0's flow in CI runs from synthesis through detailed routing and the ECO stage, on the copy that d0-bench has just
+# written.
 d0-route:
-	@$(MAKE) --no-print-directory route REVISION=d0
+	@$(MAKE) --no-print-directory eco REVISION=d0
 
 # README PICTURES
 # The placed and final pictures that the stages draw, scaled to a page's width with ImageMagick.

@@ -13,8 +13,13 @@ search alone. This script writes a reference that is A0's netlist wherever B0 ch
   or when its name matches one of the --changed patterns, which name a change that keeps the leaves. A0's element of that name is removed, B0's element is
   written under A0's instance name onto A0's output nets, and its cones are copied from B0 with new names, leaf by
   leaf onto A0's nets.
-* Output ports must have the same leaves in both netlists; the script stops otherwise.
+* Output ports must have the same leaves in both netlists; the script stops otherwise, unless --replace-ports lets
+  it copy a port's cone from B0 as well.
 * Logic of A0 that then drives nothing is removed, repeatedly.
+
+The register file ECO stage writes each revision's reference with the same script: there A0 is the synthesis of the
+layout's base sources, B0 the synthesis of the revision's own RTL, and --scope keeps the replacement to the state
+elements of the register file.
 
 The script proves nothing. The reference is tied to the B0 RTL through the ECO netlist, which the project's
 equivalence script proves equal to the B0 RTL and sign-off proves equal to the reference. The script stops with an
@@ -169,6 +174,10 @@ def main():
     parser.add_argument("--a0", required=True, help="A0's synthesized netlist")
     parser.add_argument("--b0", required=True, help="a synthesized netlist of the B0 RTL")
     parser.add_argument("--changed", action="append", default=[], help="state element names that B0 changes")
+    parser.add_argument("--scope", action="append", default=[],
+                        help="state element names that may be replaced; others keep A0's logic")
+    parser.add_argument("--replace-ports", action="store_true",
+                        help="copy the cone of an output port that reads other leaves, rather than stop")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -187,14 +196,19 @@ def main():
     for key, name in b0_states.items():
         if any(fnmatch.fnmatchcase(key, pattern) for pattern in args.changed):
             reasons[key] = "named"
+        elif args.scope and not any(fnmatch.fnmatchcase(key, pattern) for pattern in args.scope):
+            continue
         elif key not in a0_states:
             reasons[key] = "new"
         elif a0.cone_leaves(a0.input_nets(a0_states[key]), a0_memo) != \
                 b0.cone_leaves(b0.input_nets(name), b0_memo):
             reasons[key] = "leaves"
+    changed_ports = []
     for port, direction in b0.ports.items():
         if direction == "output" and a0.cone_leaves([port], a0_memo) != b0.cone_leaves([port], b0_memo):
-            sys.exit(f"b0-reference: output port {port} reads other leaves in B0; the script does not replace ports")
+            if not args.replace_ports:
+                sys.exit(f"b0-reference: output port {port} reads other leaves in B0; --replace-ports copies its cone")
+            changed_ports.append(port)
 
     # Leaves of B0 map onto A0's nets: ports by name, ties by pin, kept elements by their output pins and, for a
     # replaced element that A0 also has, onto A0's output nets, which the copy drives.
@@ -275,6 +289,24 @@ def main():
         out_name = a0_states[key] if key in a0_states else name
         replaced[key] = (out_name, master, new_pins)
 
+    # A port whose cone is copied is driven by the copy. A0's net of that name is renamed, so that its other loads
+    # keep A0's logic, and its driver is left to the sweep.
+    for port in changed_ports:
+        if b0.leaf(port) is not None:
+            sys.exit(f"b0-reference: output port {port} is driven by a leaf in B0")
+        copy = mapped(port)
+        old = copy_name(port, "b0_replaced_")
+        new_nets.append(old)
+        for name in a0.order:
+            pins = a0.instances[name][1]
+            for pin, bits in pins.items():
+                if port in bits:
+                    pins[pin] = [old if net == port else net for net in bits]
+        new_nets.remove(copy)
+        for cell, (new_name, cell_master, cell_pins) in copied.items():
+            for cell_pin, bits in cell_pins.items():
+                cell_pins[cell_pin] = [port if net == copy else net for net in bits]
+
     # What stays of A0: every instance but the replaced elements, then logic that drives nothing is swept.
     gone = {a0_states[key] for key in reasons if key in a0_states}
     kept = [name for name in a0.order if name not in gone]
@@ -343,6 +375,7 @@ def main():
             report.write(f"replaced, {text}: {len(keys)}\n")
             for key in keys:
                 report.write(f"  {key}\n")
+        report.write(f"output ports copied from B0: {len(changed_ports)} {' '.join(changed_ports)}\n")
         report.write(f"logic cells copied from B0: {len(copied)}\n")
         report.write(f"A0 logic cells swept: {len(swept)}\n")
         report.write(f"instances written: {len(kept) - len(swept) + len(replaced) + len(copied)}\n")

@@ -24,9 +24,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # The global-route estimate leaves a few long paths a little short on extraction (the core reset's recovery path
 # into the egress FIFO read -0.106 ns), so setup at the slow corner is repaired once more on the routed wires, and
 # the router follows each round. Hold is left to the margins of the earlier stages, because this session's fast
-# corner would read the slow rules.
-repair_routed_timing -setup_margin 0.1 -skip_hold -repair_args {-skip_cell_moves} \
-    -extract_args [list -ext_model_file $::env(RCX_SLOW) -exact] -route_args $route_options
+# corner would read the slow rules. The repair command is the layout tool's own, in the hook that PNR_ROUTED_REPAIR
+# names.
+source $::env(PNR_ROUTED_REPAIR)
+routed_setup_repair 0.1 $route_options
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -1,4 +1,4 @@
-set input $::env(RESULTS_DIR)/5_route.odb
+set input $::env(RESULTS_DIR)/5_3_eco.odb
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

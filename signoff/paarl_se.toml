@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/paarl_se/1_synth.v"
+synth = "build/paarl_se/5_3_reference.v"
 def = "build/paarl_se/6_final.def"
 gds = "build/paarl_se/6_final.gds"
 
@@ -72,10 +72,4 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_hub.u_cfg_reset.u_sync.stage1"]
 modes = ["func"]
-reason = "the configuration reset pin enters its two-stage synchronizer, which asserts and releases the register file's reset"
-
-[[crossing]]
-scheme = "other"
-from = ["cfg_rst_n"]
-modes = ["func"]
-reason = "the pin also closes AXI4-Lite's ready and valid at once, so that no transfer is taken while the register file is in reset; a handshake register that the closing edge catches in mid-capture is cleared by the synchronized reset, which holds the register file for two cfg_clk cycles beyond the pin's release, before anything reads it (reset_cfg and reset_min runs)"
+reason = "the configuration reset pin enters only its two-stage synchronizer, which asserts and releases the register file's reset; its other loads are the gates of the AXI4-Lite ready and valid outputs, and no register samples them"
