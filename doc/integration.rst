@@ -408,7 +408,14 @@ The chain lengths are from run 28 (``make scan-sim``). B0 adds one flop to each 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. Both are active low and can be asserted and released at any time, because each pin enters a two-stage synchronizer in its own domain. Both clocks must run while either reset is asserted, and both resets must be asserted across any change of ``scan_mode``. In scan shift the synchronizers are bypassed and the tester drives the resets like any other input.
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. Both are active low, and the block's logic takes an assertion or a release at any time, because each pin enters a two-stage synchronizer in its own domain. Both clocks must run while either reset is asserted, and both resets must be asserted across any change of ``scan_mode``. In scan shift the synchronizers are bypassed and the tester drives the resets like any other input.
+
+Each pin also gates the handshake outputs of its ports directly:
+
+* ``rst_n`` gates ``s_bin_tready`` and ``m_strain_tvalid``
+* ``cfg_rst_n`` gates ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``.
+
+An assertion therefore reaches those outputs through the pin's input-to-output arcs, at whatever point of the cycle it arrives. A neighbour that is reset together with the block does not see this. A neighbour that keeps running across the reset (for example the range-transform block during a core reset alone in mid-traffic) samples a handshake that can change inside its setup window. Such a neighbour must receive the pin from a register clocked by the port's clock, so that the timing models' arcs time the path, or be idle on that port when the pin falls. Note that those arcs are not held against the block's own timing (section Timing models).
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +640,7 @@ A model cannot carry the exceptions of the constraints that start or end at a pi
    * - ``rst_n``, ``cfg_rst_n``
      - asynchronous, no hold check, and every path from the pin bounded by one period of its clock with the clock latency ignored
      - no setup or hold arc, and input-to-output arcs to ``s_bin_tready`` and ``m_strain_tvalid`` (``rst_n``) and to ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` (``cfg_rst_n``)
-     - the pins taken as asynchronous, with no setup or hold requirement, because the block's own sign-off checks the bound behind the pins
+     - the pins taken as asynchronous, with no setup or hold requirement, because the block's own sign-off checks the bound behind the pins. Where a neighbour keeps running across the reset, the pin comes from a register of the port's clock, and the chip times its arcs to the handshake outputs (section Resets).
 
 The bound on the reset pins is no setup check at the pin, and a setup arc written from it counted the block's clock insertion delay in. In run 35 such an arc let ``rst_n`` and ``cfg_rst_n`` arrive 5.2 ns later at ss than the block's bound allows, so the models now leave the reset pins without checks. The bound on the unwrap loop's registers and the skew window between the clock ports act inside the block and need nothing at the pins.
 

@@ -6,7 +6,7 @@ Paarl-SE takes one beat of four complex bins per core-clock cycle from the range
 Ports
 -----
 
-All ports are synchronous to the clock named in the table. The core clock ``clk`` (SDC name ``core_clk``) runs at 104 MHz. The configuration clock ``cfg_clk`` runs at 52 MHz and is divided from the same source, with its rising edges on rising edges of ``clk``.
+Every port except the two clocks and the two resets is synchronous to the clock named in the table. The resets are asynchronous (see Resets). The core clock ``clk`` (SDC name ``core_clk``) runs at 104 MHz. The configuration clock ``cfg_clk`` runs at 52 MHz and is divided from the same source, with its rising edges on rising edges of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -29,12 +29,12 @@ All ports are synchronous to the clock named in the table. The core clock ``clk`
    * - ``rst_n``
      - in
      - 1
-     - ``clk``
+     - asynchronous
      - core reset, active low
    * - ``cfg_rst_n``
      - in
      - 1
-     - ``cfg_clk``
+     - asynchronous
      - configuration reset, active low
    * - ``s_bin_tdata``
      - in
@@ -191,9 +191,9 @@ Throughput and flow control
 
 With ``m_strain_tready`` held high, the block accepts one beat every cycle, so consecutive full regions sent back to back give last strain beats 1,536 cycles apart. ``s_bin_tready`` falls only in these cases:
 
-* either reset is active, or the settings are being sent to the lanes after a reset or a commit;
+* either reset is active, or the settings are being sent to the lanes after a reset or a commit (after a commit, for at most 8 core cycles after its write response is offered);
 * the output FIFO is close to full because the sink holds ``m_strain_tready`` low;
-* a region start finds both configuration banks of the lanes in use, which happens only when regions shorter than the pipeline follow one another;
+* a region start finds both configuration banks of the lanes in use, which happens only when a region shorter than the pipeline follows another short region or a region that a region start cut short, because a cut region keeps its bank until the first beat of the next processing region has left the lanes (a capture region between them releases nothing);
 * a baseline window read has waited 64 cycles and takes one idle cycle (see Baseline window).
 
 The latency from an input beat to its strain beat is not part of this interface. It differs between revisions, and Paarl-SE plan, Pipeline, gives each revision's measured figure.
@@ -333,9 +333,9 @@ and the strain value is r clamped to -32768 .. 32767. The clipped flag is set wh
 Settings
 --------
 
-Software writes settings into a staging copy. A commit copies the whole staging copy at once into the committed set and sends it to the lanes. When a region's first bin enters a lane, the lane loads the committed set into the free one of its two configuration banks, and every stage works on that region with that bank. Writes and commits never change a region that has started.
+Software writes settings into a staging copy. A commit copies the whole staging copy at once into the committed set and sends it to the lanes. When a region's first bin enters a lane, the lane loads its copy of the committed set into the free one of its two configuration banks, and every stage works on that region with that bank. Writes and commits never change a region once its first bin has entered the lanes.
 
-A commit that meets a region start is ordered by the lanes. The region takes either the whole previous committed set or the whole new one, never a mixture, because ``s_bin_tready`` is low while the set is sent. Software can therefore change related settings (gauge length and scale) with several writes and one commit.
+A region start can wait in the input buffer (for a free bank, for a settings send or behind a full output FIFO) and takes the set that the lanes hold when it leaves the buffer. No start leaves it while a set is being sent, so a region takes a whole set, never a mixture. A start accepted before a commit's write response therefore takes the old or the new set, and one accepted before a configuration reset reaches the core domain takes the old set or the defaults. A start accepted after the response takes the new set. Software can therefore change related settings (gauge length and scale) with several writes and one commit.
 
 The committed set is sent to the lanes again after every reset, so the lanes always hold what the register file holds: after a core reset they get the register file's committed set, and after a configuration reset the defaults. ``s_bin_tready`` stays low until the set has arrived.
 
@@ -400,31 +400,37 @@ The map covers 16-bit byte addresses. Every register is 32 bits wide and word al
 
 The settings registers read back the staging copy. Reading them shows what the next commit will send, not what a running region uses.
 
+A write acts (updates a register, commits, or sends a command to the core domain) on the third ``cfg_clk`` edge after the later of its address and data handshakes, and its response is offered on the fourth edge after that handshake. A write that sends a command (a commit, an accepted capture or a ``STATUS`` clear) waits for the core domain to take it, so its response is offered on the fifth edge, or on the sixth when a core reset begins meanwhile. A read other than a window read is answered on the first edge after its address handshake. A read that meets a write to the same register returns the old or the new value, and the new value once the write's response has been given.
+
 ``COMMAND``
 ~~~~~~~~~~~
 
-A write with bit 0 set commits the staging copy. A write with bit 1 set arms a capture, so that the next region to start becomes a capture region. Both bits may be set together, and the commit then applies to the capture region too, although a capture region uses no setting. The write response is given once the command has reached the core domain, so a following command or region start sees it.
+A write with bit 0 set commits the staging copy. A write with bit 1 set arms a capture, so that a later region start becomes a capture region. A region start takes the capture arm when its first beat is accepted at the port. A start accepted before the write response may or may not become the capture region, and the first one accepted after it does. Both bits may be set together, and each then acts as it would alone. The write response is given once the command has reached the core domain, so a following command or region start sees it.
 
-While the core is in reset, a write with bit 1 set ends with SLVERR and arms nothing. A commit in core reset is accepted with OKAY, also when bit 1 is set beside it (the response is then SLVERR). It updates the committed set, which the lanes receive when the core reset ends. The register file sees the core reset through a register copy, so it treats a request as made in core reset up to six core cycles after ``rst_n`` rises. A write with neither bit set ends with OKAY and does nothing.
+While the core is in reset, a write with bit 1 set ends with SLVERR and arms nothing. A commit in core reset is accepted with OKAY, also when bit 1 is set beside it (the response is then SLVERR). It updates the committed set, which the lanes receive when the core reset ends. A write with neither bit set ends with OKAY and does nothing.
+
+The register file sees the core reset through a register copy and judges a write or a window read by that copy when the request acts, so a request that acts up to six core cycles after ``rst_n`` changes can meet either state.
 
 ``STATUS``
 ~~~~~~~~~~
 
-Bit 0 is 1 while the core domain is in reset. Bit 1 is 1 from an accepted capture command until the capture region starts. Bit 2 is set when a capture region has written its last bin. A capture region that a new region start interrupts writes the bins it received and does not set bit 2. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them.
+Bit 0 is 1 while the register file's copy of the core reset is asserted (see ``COMMAND``). Bit 1 is 1 from an accepted capture command until the first beat of the capture region is accepted. Bit 2 is set when a capture region has written its last bin. A capture region that a new region start interrupts writes the bins it received and does not set bit 2. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them. A read gives every bit as it stood when the read address was taken.
+
+Bits 2 and 3 are set, and a captured word is written, when the beat that causes them leaves the input buffer. While ``m_strain_tready`` is held high this happens within 64 core cycles of the beat's handshake, not counting the cycles in which ``s_bin_tready`` is low. Back-pressure on the strain stream can delay it further.
 
 Baseline window
 ~~~~~~~~~~~~~~~
 
 A read of ``BASELINE`` returns the stored word of core c at bin b. Bins 1,536 to 2,047 of each core's window end with SLVERR. The word reads as it was captured, {I, Q}. Before the first capture since power-up the words are undefined.
 
-The baseline memory of a bin is also read by processing and written by capture. A window read is served in a cycle in which the lane neither reads nor writes that memory, which includes every stalled or idle cycle. When a window read has waited 64 core cycles, ingress holds ``s_bin_tready`` low for one cycle, and that idle cycle serves the read when it reaches the memory. A window read therefore returns within 200 core cycles of its address handshake, and the testbench checks that bound. A window read that meets a capture of the same bin returns either the old or the new word.
+The baseline memory of a bin is also read by processing and written by capture. A window read is served in a cycle in which the lane neither reads nor writes that memory, which includes every stalled or idle cycle. When a window read has waited 64 core cycles, ingress sends no beat to the lanes for one cycle, and that idle cycle serves the read when it reaches the memory. A window read therefore returns within 200 core cycles of its address handshake, and the testbench checks that bound. A window read that meets a capture of the same bin returns either the old or the new word.
 
 One read is in progress at a time. The read channel holds ``s_axil_arready`` low from a read's address handshake until its response has been taken, and for a window read until the answer has come back from the lane. The write channel likewise takes one write at a time and holds ``s_axil_awready`` and ``s_axil_wready`` low until the write response has been taken.
 
 Resets
 ------
 
-Both clocks always run. Each reset pin is asynchronous and is taken through a two-stage synchronizer in its own domain, so the logic enters and leaves reset just after the second edge of its clock after the pin changes. The handshake outputs of the ports behind a reset (``s_bin_tready`` and ``m_strain_tvalid`` for ``rst_n``, the AXI4-Lite ready and valid outputs for ``cfg_rst_n``) are also gated by the pin itself, so no port handshakes while its reset pin is low. A transfer that is in flight when the pin falls is abandoned without a response.
+Both clocks always run. Each reset pin is asynchronous and is taken through a two-stage synchronizer in its own domain, so the logic enters and leaves reset just after the second edge of its clock after the pin changes. The handshake outputs of the ports behind a reset (``s_bin_tready`` and ``m_strain_tvalid`` for ``rst_n``, the AXI4-Lite ready and valid outputs for ``cfg_rst_n``) are also gated by the pin itself, so no port handshakes while its reset pin is low. A transfer that is in flight when the pin falls is abandoned without a response, and the table gives what an AXI4-Lite request taken before the fall may still do.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +440,10 @@ Both clocks always run. Each reset pin is asynchronous and is taken through a tw
      - what it does alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Empties the lanes, the output FIFO and the input buffer, so beats in flight are lost. Clears both configuration banks, the lanes' settings, the capture arm and ``STATUS`` bits 2 and 3. Neither stream handshakes while it is low. The register file keeps its contents, answers a capture command or a window read with SLVERR, and ends a window read in flight with SLVERR. After release the committed set is sent to the lanes, and ``s_bin_tready`` rises within 64 ``clk`` cycles.
+     - Empties the lanes, the output FIFO and the input buffer, so beats in flight are lost. Clears both configuration banks, the lanes' settings, the capture arm and ``STATUS`` bits 2 and 3. Neither stream handshakes while it is low. The register file keeps its contents, answers a capture command or a window read with SLVERR, and ends with SLVERR a window read that the lane has not yet answered. After release the committed set is sent to the lanes, and ``s_bin_tready`` rises within 64 ``clk`` cycles.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - Returns every register to its reset value and the AXI4-Lite port to idle. The port accepts nothing while it is low, and transfers in flight are abandoned without a response. The core domain gets a synchronized copy, which cancels a window read waiting there, drops its response, clears the capture arm and marks the lanes' settings stale, so ``s_bin_tready`` is low. Regions already in the lanes run on with their banks. After release the defaults are sent to the lanes and ``s_bin_tready`` rises within 64 ``clk`` cycles.
+     - Returns every register to its reset value and the AXI4-Lite port to idle. The port accepts nothing while it is low, and transfers in flight are abandoned without a response. A request whose handshake comes at or after the fall of the pin never acts. A request taken before the fall may or may not act before the reset reaches the register file, and it acts whole or not at all. The core domain gets a synchronized copy, which cancels a window read waiting there, drops its response, clears the capture arm and marks the lanes' settings stale, so ``s_bin_tready`` is low. Regions already in the lanes run on with their banks. After release the defaults are sent to the lanes and ``s_bin_tready`` rises within 64 ``clk`` cycles.
 
 The AXI4-Lite port accepts its first request on the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, and a request held from the first cycle completes normally. The bin stream can accept its first beat once the settings have reached the lanes. Both resets must be asserted across any change of ``scan_mode``. While ``scan_mode`` is 1 the synchronizers are bypassed, so each reset acts on the logic at once and ends at once, and the AXI4-Lite port can take a request on the first ``cfg_clk`` edge after ``cfg_rst_n`` rises.
 

@@ -31,7 +31,7 @@ index 9b5aad1..c260665 100644
        "+test=scan +seed=4"
      ]
 diff --git a/doc/interface.rst b/doc/interface.rst
-index d06d16e..160cb92 100644
+index 8ae2893..c8fbf4d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -316,7 +316,7 @@ At n = 0 the tracker starts with V(0) = 0, step(0) = 0 and no discontinuity. For
@@ -52,16 +52,16 @@ index d06d16e..160cb92 100644
     * - 0x0010
       - ``THRESHOLD``
       - RW
-@@ -410,7 +410,7 @@ While the core is in reset, a write with bit 1 set ends with SLVERR and arms not
+@@ -414,7 +414,7 @@ The register file sees the core reset through a register copy and judges a write
  ``STATUS``
  ~~~~~~~~~~
  
--Bit 0 is 1 while the core domain is in reset. Bit 1 is 1 from an accepted capture command until the capture region starts. Bit 2 is set when a capture region has written its last bin. A capture region that a new region start interrupts writes the bins it received and does not set bit 2. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them.
-+Bit 0 is 1 while the core domain is in reset. Bit 1 is 1 from an accepted capture command until the capture region starts. Bit 2 is set when a capture region has written its last bin. A capture region that a new region start interrupts writes the bins it received and does not set bit 2. Bit 3 is set when a beat is discarded or a region starts inside another. Bit 4 is the saturation flag of revision B0. Bits 2, 3 and 4 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them.
+-Bit 0 is 1 while the register file's copy of the core reset is asserted (see ``COMMAND``). Bit 1 is 1 from an accepted capture command until the first beat of the capture region is accepted. Bit 2 is set when a capture region has written its last bin. A capture region that a new region start interrupts writes the bins it received and does not set bit 2. Bit 3 is set when a beat is discarded or a region starts inside another. Bits 2 and 3 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them. A read gives every bit as it stood when the read address was taken.
++Bit 0 is 1 while the register file's copy of the core reset is asserted (see ``COMMAND``). Bit 1 is 1 from an accepted capture command until the first beat of the capture region is accepted. Bit 2 is set when a capture region has written its last bin. A capture region that a new region start interrupts writes the bins it received and does not set bit 2. Bit 3 is set when a beat is discarded or a region starts inside another. Bit 4 is the saturation flag of revision B0. Bits 2, 3 and 4 stay set until any write to ``STATUS``, which clears them with OKAY. A set in the same core cycle as the clear wins. Either reset clears them. A read gives every bit as it stood when the read address was taken.
  
- Baseline window
- ~~~~~~~~~~~~~~~
-@@ -450,3 +450,18 @@ Sizing parameter
+ Bits 2 and 3 are set, and a captured word is written, when the beat that causes them leaves the input buffer. While ``m_strain_tready`` is held high this happens within 64 core cycles of the beat's handshake, not counting the cycles in which ``s_bin_tready`` is low. Back-pressure on the strain stream can delay it further.
+ 
+@@ -456,3 +456,18 @@ Sizing parameter
  ----------------
  
  ``LANES`` is 4 or 2. At 2, lane 0 serves cores 0 and 1 and lane 1 serves cores 2 and 3, one core in each cycle, and the block accepts one beat every second cycle. Outputs are the same at both settings. ``LANES`` = 3 stops elaboration, because four cores do not divide over three lanes and three lanes would run at the half rate of two. Each lane holds three 512x32 memories per core it serves, so both settings use twelve.
@@ -79,7 +79,7 @@ index d06d16e..160cb92 100644
 +Saturation flag
 +~~~~~~~~~~~~~~~
 +
-+``STATUS`` bit 4 is set in the core cycle in which a strain beat with any clipped flag (TUSER bit 4c+3) enters the output FIFO. A beat enters the FIFO after its input beat has been accepted and no later than the first cycle in which it is offered on ``m_strain``, so a beat that waits under back-pressure sets the bit once. A write to ``STATUS`` clears bit 4 in one core cycle, and a beat that enters the FIFO in that same cycle leaves it set. Either reset clears it. A read gives the bit as it stood when the read address was taken.
++``STATUS`` bit 4 is set in the core cycle in which a strain beat with any clipped flag (TUSER bit 4c+3) enters the output FIFO. A beat enters the FIFO after its input beat has been accepted and no later than the first cycle in which it is offered on ``m_strain``, so a beat that waits under back-pressure sets the bit once. A write to ``STATUS`` clears bit 4 in one core cycle, and a beat that enters the FIFO in that same cycle leaves it set. Either reset clears it.
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index e9e3492..12a2bc6 100644
 --- a/model/gen_cases.py
@@ -708,30 +708,3 @@ index b496a24..151190c 100644
        "backpressure": run_backpressure();
        "sram_stall":   run_sram_stall();
        "regions":      run_regions();
-diff --git a/tests/formal/window_miter.sv b/tests/formal/window_miter.sv
---- a/tests/formal/window_miter.sv
-+++ b/tests/formal/window_miter.sv
-@@ -13,6 +13,7 @@
-     input  wire        capture_armed,
-     input  wire        capture_done,
-     input  wire        framing_error,
-+    input  wire        strain_clipped,
-     input  wire        win_rsp_valid,
-     input  wire [31:0] win_rsp_data
- );
-@@ -121,6 +122,7 @@
-         .capture_armed  (capture_armed),
-         .capture_done   (capture_done),
-         .framing_error  (framing_error),
-+        .strain_clipped (strain_clipped),
-         .win_req_valid  (win_req_valid[0]),
-         .win_req_core   (win_req_core[0]),
-         .win_req_bin    (win_req_bin[0]),
-@@ -161,6 +163,7 @@
-         .capture_armed  (capture_armed),
-         .capture_done   (capture_done),
-         .framing_error  (framing_error),
-+        .strain_clipped (strain_clipped),
-         .win_req_valid  (win_req_valid[1]),
-         .win_req_core   (win_req_core[1]),
-         .win_req_bin    (win_req_bin[1]),
