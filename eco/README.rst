@@ -4,7 +4,7 @@ Metal-only revision B0
 B0 adds the reseed hold-off to each lane's unwrap tracker and a sticky saturation flag to ``STATUS`` (bit 4), using
 the spare cells that placement left in A0 and nothing else. What the two changes do at the ports and registers is
 in Paarl-SE interface, Revision B0. A0's RTL, constraints and flow scripts are not touched: ``b0.patch`` holds the
-RTL, bench, model, specification and constraint changes (and the hub's new input in the mutant proofs' harness), and ``flow/eco_b0.tcl`` makes the change on A0's routed
+RTL, bench, model, specification and constraint changes, and ``flow/eco_b0.tcl`` makes the change on A0's routed
 database.
 
 Building it
@@ -31,7 +31,12 @@ Building it
      - writes B0's ``[frozen]`` table from A0's and B0's final DEF with ``flow/b0_frozen.py`` and compares it with
        ``signoff/paarl_se_b0_frozen.toml`` (section The freeze)
    * - ``make b0-mutant-proofs``
-     - the property proofs of the two surviving control mutants and their bad runs on the B0 sources (record 19)
+     - the property proof of the surviving control mutant and its bad run on the B0 sources (record 19)
+   * - ``make b0-mutant-tests``
+     - the unit test of the lag product (mutant 13) and the capture command test (mutant 12) on the B0 sources, each
+       passing there and failing on a copy with its mutant (``tests/b0_mutants/``, ``tests/regfile_mutants/``)
+   * - ``make b0-cfg-reset-proof``
+     - the configuration reset proof and its bad runs on the B0 sources (``tests/formal/``)
    * - ``make b0-checks``
      - ``b0-clock-report``, ``b0-spares``, ``b0-scan-sim`` and ``b0-reset-sim``: the project's clock report, spare
        check, scan-shift and reset-state simulations on the B0 database, with B0's constraints and RTL
@@ -216,6 +221,8 @@ Open
 
 * B0's twelve bench runs replace A0's ``tracker`` and ``gauge`` runs with ``holdoff`` and ``saturation``. The
   saturation run plays the gauge case and then the full-scale regions of A0's gauge run.
-* Two control mutants survive on both revisions (record 18). Each changes a register that nothing at the ports can
-  observe under the specification's clocks and reset lengths, which ``make b0-mutant-proofs`` proves on the B0
-  sources (record 19).
+* Sign-off's mutant check runs the locked bench only, so it still counts three survivors on B0: the control mutant
+  of ``settings_sender.sv``, which changes a register that nothing at the ports can observe under the
+  specification's clocks and reset lengths (``make b0-mutant-proofs`` proves it on the B0 sources, record 19), the
+  lag product's clock gate enabled in every cycle in lane 0 (13) and the command registers of the register file
+  loaded in every cycle but the command's start (12), which ``make b0-mutant-tests`` catches with tests of their own.

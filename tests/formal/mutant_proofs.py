@@ -19,10 +19,10 @@ FLOP_TYPES = {
 }
 
 # MUTANTS
-# Each change is the mutant of the sign-off run as its mutated netlist has it. The shorter hold of mutant 92's
+# Each change is the mutant of the sign-off run as its mutated netlist has it. The shorter hold of mutant 91's
 # bad run goes into both copies, because the ingress is not what the mutant changes.
 MUTANTS = {
-    "92": {
+    "91": {
         "unit": "settings_unit.ys",
         "sources": ["settings_sender.sv", "ingress.sv", "skid_buffer.sv", "clock_gate.sv"],
         "harness": ["settings_miter.sv", "clock_gate_cell.sv"],
@@ -47,31 +47,6 @@ MUTANTS = {
         ),
         "bad_defines": [],
         "may_differ": r"\.(settings_stale|settle)$",
-    },
-    "96": {
-        "unit": "window_unit.ys",
-        "sources": [
-            "hub.sv", "axil_regfile.sv", "reset_sync.sv", "sync_2ff.sv", "command_receiver.sv",
-            "settings_sender.sv", "status_register.sv", "window_request.sv",
-        ],
-        "harness": ["window_miter.sv"],
-        "mutation": (
-            "axil_regfile.sv",
-            "        if (read_window_start) begin\n"
-            "            window_core <= s_axil_araddr[14:13];\n"
-            "            window_bin  <= s_axil_araddr[12:2];\n"
-            "        end\n",
-            "        if (read_window_start) begin\n"
-            "            window_core <= s_axil_araddr[14:13];\n"
-            "        end\n"
-            "        if (1'b1) begin\n"
-            "            window_bin  <= s_axil_araddr[12:2];\n"
-            "        end\n",
-        ),
-        "bad": "rst_n may be low for one clk cycle instead of 16",
-        "bad_change": None,
-        "bad_defines": ["CORE_RESET_STEPS=2"],
-        "may_differ": r"\.(window_bin|win_req_bin)$",
     },
 }
 
