@@ -16,6 +16,10 @@ export PNR_TIMING_HOOK := $(abspath tools/timing_hook.tcl)
 # and call its procedure.
 export PNR_ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
 
+# The register file ECO repairs the paths that miss on its routed wires with the layout tool's own options: slack of
+# the other paths is not spent for area, and slew and load keep a margin.
+export PNR_ECO_REPAIR := $(abspath tools/eco_repair.tcl)
+
 # EXTRACTION
 # The layout tool's extraction reads about a quarter more capacitance than sign-off's on the same layout and rules,
 # so the final parasitics come from OpenROAD's.
