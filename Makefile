@@ -143,13 +143,15 @@ SYNTH_INPUTS = $(BASE_RTL_LIST) $(BASE_RTL_FILES) $(SRAM_LIB) $(SDC_FILE) $(SYNT
 synth: $(BASE_RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.v,RTL_LIST=$(BASE_RTL_LIST) $(SYNTH_CMD))
 
-# The revision's own RTL, synthesized for the ECO stage
+# The revision's own RTL, synthesized for the ECO stage. Its port paths are timed in every revision, because the
+# register file's cones that the ECO takes from it hang on the AXI4-Lite ports (untimed, D0's read decode came out
+# 4 ns short at placement).
 REVISED        := $(RESULTS)/eco
 REVISED_INPUTS  = $(RTL_LIST) $(RTL_FILES) $(SRAM_LIB) $(SDC_FILE) $(SYNTH_SCRIPT)
 
 synth-revised: $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 	$(call run_stage,synth_revised,$(REVISED_INPUTS),$(REVISED)/1_synth.v,mkdir -p $(REVISED)/reports && \
-	    RESULTS_DIR=$(abspath $(REVISED)) REPORTS_DIR=$(abspath $(REVISED))/reports $(SYNTH_CMD))
+	    RESULTS_DIR=$(abspath $(REVISED)) REPORTS_DIR=$(abspath $(REVISED))/reports SYNTH_UNTIMED_PORTS=0 $(SYNTH_CMD))
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/floorplan.tcl \
@@ -189,18 +191,23 @@ route: cts
 # they touched). The reference netlist is the base synthesis with the same cones from the revised one, for the
 # sign-off equivalence check.
 ECO_SCOPE  := u_hub.u_regfile.*
+# Setup slack that the repair on routed wires aims for, on the layout tool's extraction, and whether it also moves
+# cells and takes any gain. D0's reset path to m_strain_tvalid reads about 0.06 ns kinder there than on the final
+# extraction (runs/ record of D0's port nets).
+ECO_MARGIN := $(if $(filter d0,$(REVISION)),0.1,0.05)
+ECO_MORE   := $(if $(filter d0,$(REVISION)),1,0)
 ECO_INPUTS  = $(RESULTS)/5_route.def $(RESULTS)/1_synth.v $(REVISED)/1_synth.v $(SDC_FILE) flow/setup.tcl \
               $(REVISION_SETTINGS) flow/cone_eco.py flow/cone_eco.tcl flow/b0_reference.py tests/scan/netlist.tcl \
-              tools/routed_repair.tcl
+              tools/eco_repair.tcl
 
 eco: route synth-revised
 	$(call run_stage,eco,$(ECO_INPUTS),$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.def $(RESULTS)/5_3_reference.v,\
 	    CHECK_DB=$(abspath $(RESULTS))/5_route.odb CHECK_NETLIST=$(abspath $(RESULTS))/5_route.v \
 	        $(PNR_CMD) tests/scan/netlist.tcl && \
 	    python3 flow/cone_eco.py --routed $(RESULTS)/5_route.v --revised $(REVISED)/1_synth.v --scope '$(ECO_SCOPE)' \
-	        --prefix cfg_eco_ --out $(RESULTS)/5_3_eco_edits.tcl --report $(REPORTS)/5_3_eco_edits.txt && \
-	    ECO_EDITS=$(abspath $(RESULTS))/5_3_eco_edits.tcl $(PNR_CMD) flow/cone_eco.tcl && \
-	    python3 flow/b0_reference.py --a0 $(RESULTS)/1_synth.v --b0 $(REVISED)/1_synth.v --scope '$(ECO_SCOPE)' --replace-ports \
+	        --prefix cfg_eco_ --liberty $(LIB_SLOW) --out $(RESULTS)/5_3_eco_edits.tcl --report $(REPORTS)/5_3_eco_edits.txt && \
+	    ECO_EDITS=$(abspath $(RESULTS))/5_3_eco_edits.tcl ECO_MARGIN=$(ECO_MARGIN) ECO_MORE=$(ECO_MORE) $(PNR_CMD) flow/cone_eco.tcl && \
+	    python3 flow/b0_reference.py --a0 $(RESULTS)/1_synth.v --b0 $(REVISED)/1_synth.v --scope '$(ECO_SCOPE)' --changed '$(ECO_SCOPE)' --replace-ports \
 	        --out $(RESULTS)/5_3_reference.v --report $(REPORTS)/5_3_reference.txt)
 
 # FINAL VIEWS AND GDS
@@ -325,7 +332,8 @@ reset-sim: $(CHECK_DIR)/netlist.v
 	echo "reset-sim $(CHECK_STAGE): RESET STATE PASS on the RTL and the netlist, $$(( $$(date +%s) - start )) s"
 
 equiv: $(CHECK_DIR)/equiv_netlist.v $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
-	@$(call EQUIV_RUN,$(CHECK_DIR)/equiv,$(CHECK_DIR)/equiv_netlist.v,equiv $(CHECK_STAGE))
+	@$(call require,equiv,$(REPORTS)/synth_choices.txt)
+	@$(call EQUIV_RUN,$(CHECK_DIR)/equiv,$(CHECK_DIR)/equiv_netlist.v,equiv $(CHECK_STAGE),$(abspath $(REPORTS))/synth_choices.txt)
 
 # MUTANT PROOFS
 # A control mutant of the sign-off run survives the bench because no port shows it. A property proof of it against

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+source $::env(PNR_ECO_REPAIR)
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set eco_report [open $reports/5_3_eco.txt w]
 
@@ -132,6 +133,19 @@ set new_names {}
 foreach name $new_cells {
     dict set new_names $name 1
 }
+proc centre_on_neighbours {inst} {
+    set points [signal_neighbours $inst]
+    if {[llength $points] == 0} {
+        return
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
 set unplaced [lmap name $new_cells { dict get $instances $name }]
 for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
     set waiting {}
@@ -141,13 +155,7 @@ for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
             lappend waiting $inst
             continue
         }
-        set x 0
-        set y 0
-        foreach point $points {
-            incr x [lindex $point 0]
-            incr y [lindex $point 1]
-        }
-        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        centre_on_neighbours $inst
         $inst setPlacementStatus PLACED
     }
     set unplaced $waiting
@@ -155,35 +163,74 @@ for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
 if {[llength $unplaced] > 0} {
     error "[llength $unplaced] new cells have no placed neighbour, the first [[lindex $unplaced 0] getName]"
 }
+
+# The first places follow the order of the edits. Further rounds move every new cell to the mean of its neighbours'
+# present places, new ones included, which draws chains of new logic together.
+for {set round 0} {$round < 20} {incr round} {
+    foreach name $new_cells {
+        centre_on_neighbours [dict get $instances $name]
+    }
+}
+
+# LEGALIZATION
+# Every placed cell that was there before the edits is locked while the legalizer finds the new ones their sites, so
+# that no routed cell moves away from its wires.
+proc legalize_new {} {
+    global block old_instances
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_instances [plain [$inst getName]]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return [llength $locked]
+}
+puts $eco_report "cells locked during legalization [legalize_new]"
+
 # REPAIR OF THE NEW LOGIC
 # Synthesis sized the new cells for short wires, and some drive a hundred register enables. Slew, load and setup
-# are repaired on the placement while every cell and net that the edits left alone is held as it is.
+# are repaired on the legal placement while every cell and net that the edits left alone is held as it is, and the
+# repair's cells are then legalized in turn.
 set touched_names {}
 foreach net $touched {
     if {![catch {$net getName} name]} {
         dict set touched_names [plain $name] 1
     }
 }
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $old_instances [plain [$inst getName]]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
+proc hold_unchanged {} {
+    global block old_instances old_nets touched_names
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $old_instances [plain [$inst getName]]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        set name [plain [$net getName]]
+        if {[dict exists $old_nets $name] && ![dict exists $touched_names $name] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
+proc release_held {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
     }
 }
-foreach net [$block getNets] {
-    set name [plain [$net getName]]
-    if {[dict exists $old_nets $name] && ![dict exists $touched_names $name] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
+
+set held [hold_unchanged]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_cell_moves
-foreach object $held {
-    $object setDoNotTouch 0
-}
+eco_placed_repair 0.1 $::env(ECO_MORE)
+release_held $held
 set repair_cells 0
 foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
@@ -192,21 +239,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts $eco_report "cells added by the repair [set repair_cells]"
-
-# Every placed cell that was there before the edits is locked while the legalizer finds the new ones their sites, so
-# that no routed cell moves away from its wires.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_instances [plain [$inst getName]]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts $eco_report "cells locked during legalization [llength $locked]"
+legalize_new
 check_placement
 
 # SCAN CHAINS
@@ -298,8 +331,8 @@ puts $eco_report "touched nets [llength [lsort -unique $touched]]"
 
 # DETAILED ROUTE
 # As in the route stage, antennas are judged on the detailed wires. Setup at the slow corner is then repaired on
-# extracted wires for the paths that miss alone, since the route stage's margin of 0.1 ns resized a thousand cells
-# of the unchanged lanes, and the router follows each round.
+# extracted wires for the paths under ECO_MARGIN, which the new routes can also reach by crowding the old ones, and
+# the router follows each round. The slack of the other paths is kept.
 set route_options {-bottom_routing_layer met1 -top_routing_layer met4 -verbose 1}
 detailed_route -output_drc $reports/5_3_eco_drc.rpt {*}$route_options
 for {set round 1} {$round <= 3} {incr round} {
@@ -309,14 +342,13 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route -output_drc $reports/5_3_eco_drc.rpt {*}$route_options
 }
-source $::env(PNR_ROUTED_REPAIR)
-routed_setup_repair 0.0 $route_options
+eco_routed_repair $::env(ECO_MARGIN) $route_options $::env(ECO_MORE)
 puts $eco_report "worst setup slack [format %.3f [sta::worst_slack -max]] ns on this session's extraction"
 
 # CHECKS
 set antennas [check_antennas -report_file $reports/5_3_eco_antennas.txt]
 puts $eco_report "antenna violations $antennas"
-detailed_route -check_only -output_drc $reports/5_3_eco_drc_check.rpt
+eco_route_check $reports/5_3_eco_drc_check.rpt
 set channel [open $reports/5_3_eco_drc_check.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel

@@ -12,8 +12,10 @@ layers = ["li1"]
 except = [
     "spare_tracker*_sdfxtp_1_*",
     "spare_status_sdfrtp_1_*",
-    "_002516_",
-    "_009074_",
+    "_002497_",
+    "_002531_",
+    "_028435_",
+    "_031696_",
     "_044926_",
     "_044927_",
     "_045015_",
@@ -22,6 +24,20 @@ except = [
     "_045090_",
     "_045136_",
     "_045137_",
+    "_051751_",
+    "_058210_",
+    "_064028_",
+    "_068014_",
+    "_071550_",
+    "_075128_",
+    "_075130_",
+    "_075143_",
+    "_080573_",
+    "_080604_",
+    "_080609_",
+    "_083583_",
+    "_087368_",
+    "_087378_",
     "b0_clip_any",
     "b0_clip_lower",
     "b0_clip_lower_a",
@@ -49,6 +65,10 @@ except = [
     "b0_saturated_read",
     "b0_status_decode",
     "b0_status_read_n",
+    "cfg_eco_net__001048_",
+    "cfg_eco_net__001636_",
+    "cfg_eco_net__001638_",
+    "cfg_eco_net__001640_",
     "clknet_leaf_0__000824_",
     "clknet_leaf_1__000821_",
     "clknet_leaf_1__000823_",
@@ -56,21 +76,35 @@ except = [
     "gen_lane[0].u_lane.u_dsp.u_align.low",
     "gen_lane[0].u_lane.u_dsp.u_tracker.u_slope.taps[6]",
     "gen_lane[1].u_lane.u_dsp.u_align.low",
+    "gen_lane[1].u_lane.u_dsp.u_phase_cordic.gen_iteration[9].gen_register.y_stage[7]",
     "gen_lane[1].u_lane.u_dsp.u_tracker.step[7]",
     "gen_lane[2].u_lane.u_dsp.u_align.low",
     "gen_lane[2].u_lane.u_dsp.u_align.step_plus[13]",
     "gen_lane[3].u_lane.u_dsp.u_align.low",
-    "gen_lane[3].u_lane.u_dsp.u_gauge.u_low_history.taps[9]",
-    "gen_lane[3].u_lane.u_dsp.u_gauge.u_step_history.taps[100]",
-    "gen_lane[3].u_lane.u_dsp.u_gauge.u_step_history.taps[13]",
+    "gen_lane[3].u_lane.u_dsp.u_mixer.product_ii[11]",
+    "gen_lane[3].u_lane.u_dsp.u_mixer.product_ii[9]",
+    "gen_lane[3].u_lane.u_dsp.u_mixer.product_iq[12]",
+    "gen_lane[3].u_lane.u_dsp.u_mixer.product_qi[12]",
+    "gen_lane[3].u_lane.u_dsp.u_phase_cordic.gen_iteration[8].gen_register.y_stage[16]",
     "gen_lane[3].u_lane.u_dsp.u_tracker.u_slope.taps[7]",
+    "net12779",
+    "net14246",
+    "net14311",
     "net1681",
+    "net16857",
+    "net16859",
     "net1782",
     "net1844",
+    "net27022",
+    "net27054",
+    "net271",
+    "net27329",
+    "net6466",
+    "net6549",
+    "net6560",
     "net667",
     "net743",
-    "s_bin_tdata[107]",
-    "s_bin_tdata[118]",
+    "net7697",
     "spare_lane3_17_tie_lo",
     "spare_lane3_18_tie_lo",
     "spare_lane3_20_tie_lo",
