@@ -332,8 +332,7 @@ reset-sim: $(CHECK_DIR)/netlist.v
 	echo "reset-sim $(CHECK_STAGE): RESET STATE PASS on the RTL and the netlist, $$(( $$(date +%s) - start )) s"
 
 equiv: $(CHECK_DIR)/equiv_netlist.v $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
-	@$(call require,equiv,$(REPORTS)/synth_choices.txt)
-	@$(call EQUIV_RUN,$(CHECK_DIR)/equiv,$(CHECK_DIR)/equiv_netlist.v,equiv $(CHECK_STAGE),$(abspath $(REPORTS))/synth_choices.txt)
+	@$(call EQUIV_RUN,$(CHECK_DIR)/equiv,$(CHECK_DIR)/equiv_netlist.v,equiv $(CHECK_STAGE))
 
 # MUTANT PROOFS
 # A control mutant of the sign-off run survives the bench because no port shows it. A property proof of it against
