@@ -322,12 +322,14 @@ def main():
 
     # LEAF MAP
     # An input port's logic hangs on its port buffer, whose output the copies take too, or on the buffer tree behind.
+    # The port's own buffer is its one load besides antenna diodes and antenna loads (cells with no output wired),
+    # whatever its name.
     port_input = {}
     for port, direction in routed.ports.items():
-        buffers = [name for name, pin, index in routed.loads.get(port, [])
-                   if name.startswith("input") and re.search(r"__buf_\d+$", routed.instances[name][0])]
-        if direction == "input" and len(buffers) == 1:
-            port_input[port] = routed.instances[buffers[0]][1]["X"][0]
+        loads = [name for name, pin, index in routed.loads.get(port, [])
+                 if not DIODE.search(routed.instances[name][0]) and OUTPUT_PINS & set(routed.instances[name][1])]
+        if direction == "input" and len(loads) == 1 and re.search(r"__buf_\d+$", routed.instances[loads[0]][0]):
+            port_input[port] = routed.instances[loads[0]][1]["X"][0]
     # Where the port's buffer tree already carries it into the scope, the copies take the deepest net of the tree
     # that fed the scope's old logic, so that no new load hangs on the port's long wires.
     def reaches_scope(cell):
@@ -435,7 +437,9 @@ def main():
             copy_cone(revised.driver[net][0])
             return new_name(net, "net")
         if leaf[0] == "port":
-            return port_input.get(net, net)
+            if net not in port_input:
+                fail(f"input port {net} has no buffer of its own for the copies to take")
+            return port_input[net]
         if leaf[0] == "tie":
             if leaf[1] not in ties:
                 if not ties:
