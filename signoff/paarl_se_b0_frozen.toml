@@ -12,10 +12,15 @@ layers = ["li1"]
 except = [
     "spare_tracker*_sdfxtp_1_*",
     "spare_status_sdfrtp_1_*",
-    "_002497_",
-    "_002531_",
-    "_028435_",
-    "_031696_",
+    "_002512_",
+    "_002530_",
+    "_028443_",
+    "_028971_",
+    "_030628_",
+    "_041343_",
+    "_041854_",
+    "_041855_",
+    "_041857_",
     "_044926_",
     "_044927_",
     "_045015_",
@@ -25,19 +30,20 @@ except = [
     "_045136_",
     "_045137_",
     "_051751_",
-    "_058210_",
-    "_064028_",
-    "_068014_",
-    "_071550_",
-    "_075128_",
-    "_075130_",
-    "_075143_",
-    "_080573_",
-    "_080604_",
-    "_080609_",
-    "_083583_",
-    "_087368_",
-    "_087378_",
+    "_052587_",
+    "_052784_",
+    "_052786_",
+    "_058065_",
+    "_058201_",
+    "_068009_",
+    "_068011_",
+    "_075133_",
+    "_078781_",
+    "_082722_",
+    "_083299_",
+    "_085338_",
+    "_086206_",
+    "_087377_",
     "b0_clip_any",
     "b0_clip_lower",
     "b0_clip_lower_a",
@@ -65,10 +71,12 @@ except = [
     "b0_saturated_read",
     "b0_status_decode",
     "b0_status_read_n",
-    "cfg_eco_net__001048_",
-    "cfg_eco_net__001636_",
-    "cfg_eco_net__001638_",
-    "cfg_eco_net__001640_",
+    "cfg_eco_net__001634_",
+    "cfg_eco_net__001791_",
+    "cfg_eco_net__031512_",
+    "cfg_eco_net__043631_",
+    "cfg_eco_net__043779_",
+    "cfg_eco_net__043825_",
     "clknet_leaf_0__000824_",
     "clknet_leaf_1__000821_",
     "clknet_leaf_1__000823_",
@@ -76,35 +84,31 @@ except = [
     "gen_lane[0].u_lane.u_dsp.u_align.low",
     "gen_lane[0].u_lane.u_dsp.u_tracker.u_slope.taps[6]",
     "gen_lane[1].u_lane.u_dsp.u_align.low",
-    "gen_lane[1].u_lane.u_dsp.u_phase_cordic.gen_iteration[9].gen_register.y_stage[7]",
     "gen_lane[1].u_lane.u_dsp.u_tracker.step[7]",
     "gen_lane[2].u_lane.u_dsp.u_align.low",
     "gen_lane[2].u_lane.u_dsp.u_align.step_plus[13]",
     "gen_lane[3].u_lane.u_dsp.u_align.low",
+    "gen_lane[3].u_lane.u_dsp.u_gauge.u_step_history.taps[13]",
+    "gen_lane[3].u_lane.u_dsp.u_mixer.product_ii[10]",
     "gen_lane[3].u_lane.u_dsp.u_mixer.product_ii[11]",
     "gen_lane[3].u_lane.u_dsp.u_mixer.product_ii[9]",
-    "gen_lane[3].u_lane.u_dsp.u_mixer.product_iq[12]",
-    "gen_lane[3].u_lane.u_dsp.u_mixer.product_qi[12]",
     "gen_lane[3].u_lane.u_dsp.u_phase_cordic.gen_iteration[8].gen_register.y_stage[16]",
     "gen_lane[3].u_lane.u_dsp.u_tracker.u_slope.taps[7]",
-    "net12779",
     "net14246",
-    "net14311",
     "net1681",
-    "net16857",
-    "net16859",
+    "net17256",
+    "net17410",
     "net1782",
     "net1844",
-    "net27022",
-    "net27054",
-    "net271",
-    "net27329",
-    "net6466",
+    "net27024",
+    "net474",
+    "net500",
     "net6549",
-    "net6560",
     "net667",
+    "net7126",
     "net743",
     "net7697",
+    "net7718",
     "spare_lane3_17_tie_lo",
     "spare_lane3_18_tie_lo",
     "spare_lane3_20_tie_lo",
@@ -117,6 +121,10 @@ except = [
     "spare_tracker1_tie_lo",
     "spare_tracker2_tie_lo",
     "spare_tracker3_tie_lo",
+    "u_egress.u_fifo.gen_entry[3].stored[26]",
+    "u_egress.u_fifo.gen_entry[5].stored[29]",
+    "u_egress.u_fifo.gen_entry[7].stored[26]",
+    "u_hub.u_regfile.staging_scale[14]",
     "u_ingress.u_buffer.gen_entry[0].stored[88]",
 ]
 reason = "spare flops that go into use join their nearest clock leaf, so they are added sinks of the clock tree; the listed nets hold mcon vias at places that are new or gone, which the metal-only revision may change"
