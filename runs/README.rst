@@ -930,3 +930,245 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - A0 110,842, D0 125,691
      - 1.376 (A0)
      - `35-release-1-2.rst`
+   * - 84
+     - working tree, the mended RTL of 6e68d34
+     - final stage, new syntheses of the mended RTL; C0 and D0 missed, A0 met but moved B0's lane-2 reseed net
+     - -0.239 (C0), -0.749 (D0)
+     - not read
+     - -0.018 (C0)
+     - not read
+     - router 0
+     - not read
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 85
+     - working tree
+     - A0 register file ECO with setup repair on routed wires at 0.1 ns: 1,013 lane cells resized
+     - not read
+     - not read
+     - not read
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 86
+     - working tree
+     - ECO of A0, C0, D0, final stage: new cones as synthesized, A0's slews up to 3.79 ns
+     - -6.189 (A0), +0.187 (C0), +0.004 (D0)
+     - -49.220 (A0)
+     - +0.047 (A0), +0.084 (C0), +0.042 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 87
+     - working tree
+     - ECO, final stage: new logic repaired on the placement
+     - +0.070 (A0), +0.172 (C0), +0.010 (D0)
+     - 0
+     - +0.052 (A0), +0.082 (C0), +0.038 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 88
+     - working tree
+     - ECO: routed repair held to the new logic; A0 stopped at -0.897 ns on routed wires
+     - +0.187 (C0), +0.010 (D0)
+     - 0
+     - +0.084 (C0), +0.038 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 89
+     - working tree
+     - ECO: legalized before repair, 20% margins; A0 stopped, D0 missed
+     - +0.117 (C0), -0.022 (D0)
+     - -0.024 (D0)
+     - +0.084 (C0), +0.037 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 90
+     - working tree
+     - ECO: routed repair under 0.05 ns keeping other paths' slack
+     - +0.068 (A0), +0.190 (C0), 0.000 (D0)
+     - 0
+     - +0.050 (A0), +0.078 (C0), +0.037 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 91
+     - working tree
+     - ECO: port leaves on the buffer tree, D0's revised synthesis with timed ports, random-word net reuse; D0 missed
+     - -0.366 (D0)
+     - -2.128 (D0)
+     - +0.042 (D0)
+     - not read
+     - router 0
+     - 125,691 (D0)
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 92
+     - working tree
+     - ECO: deepest equal net, speed at 30% of area
+     - +0.073 (A0), +0.187 (C0), -0.209 (D0)
+     - -0.835 (D0)
+     - +0.052 (A0), +0.057 (C0), +0.018 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 93
+     - working tree
+     - ECO: new cells drawn to their neighbours' mean
+     - +0.074 (A0), +0.128 (C0), +0.023 (D0)
+     - 0
+     - +0.053 (A0), +0.042 (C0), +0.014 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 94
+     - working tree
+     - ECO: hold repair of the new logic; A0 NOT-EQUIVALENT to its RTL (random-word matches)
+     - +0.074 (A0), +0.139 (C0), +0.025 (D0)
+     - 0
+     - +0.050 (A0), +0.084 (C0), +0.045 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 95
+     - working tree
+     - ECO: exact truth tables for reuse; A0 NOT-EQUIVALENT (same leaves, other function)
+     - +0.073 (A0), +0.187 (C0), +0.033 (D0)
+     - 0
+     - +0.058 (A0), +0.084 (C0), +0.045 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 96
+     - ddab4ae
+     - ECO: functions compared too; make equiv EQUIVALENT on A0, C0 and D0
+     - +0.071 (A0), +0.165 (C0), +0.026 (D0)
+     - 0
+     - +0.061 (A0), +0.084 (C0), +0.032 (D0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 97
+     - a7772fe, working build
+     - make signoff SIGNOFF_FLAGS=--record: A0's scripts passed, its equivalence proof EQUIVALENT in 1,615 s; A0's sign-off failed electrical (port_buffers on three address ports); stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 98
+     - 7cc5bfd, clean clone
+     - make ci (CI rehearsal), stopped in A0's equivalence proof after 1,783 s for memory
+     - not run
+     - not run
+     - not run
+     - not run
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 99
+     - 7cc5bfd, working build, run 96's C0
+     - make signoff-c0 SIGNOFF_FLAGS=--record: SIGNOFF PASS paarl_se_c0 (29), every script passed
+     - +0.166 (C0)
+     - 0
+     - +0.084 (C0)
+     - not read
+     - 0
+     - 119,834 (C0 reference)
+     - 1.404 (C0)
+     - `36-configuration-reset-eco.rst`
+   * - 100
+     - a26e515, working build
+     - A0 register file ECO with the port buffers found by load, final stage
+     - +0.072 (A0)
+     - 0
+     - +0.058 (A0)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 101
+     - 7cc5bfd, working build
+     - make signoff-d0 beside C0's sign-off, stopped for memory
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 125,691 (D0)
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 102
+     - a26e515, working build, run 100's A0
+     - A0's project scripts: all passed but the equivalence proof, stopped at 1,422 s for memory
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 103
+     - a26e515, working build
+     - B0's ECO on run 100's A0 and B0's scripts: passed but b0-equiv and b0-xor, stopped for memory
+     - +0.063 (B0, its own extraction)
+     - not read
+     - +0.082 (B0, its own extraction)
+     - not read
+     - router 0
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 104
+     - a26e515, working build, run 100's A0
+     - signoff run signoff/paarl_se.toml --record: killed for memory after 23 checks passed; routing, ir, rtl, lvs, drc not reached
+     - not read
+     - not read
+     - not read
+     - not read
+     - not reached
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 105
+     - a26e515, working build, run 96's D0
+     - make signoff-d0 SIGNOFF_FLAGS=--record: SIGNOFF PASS paarl_se_d0 (29), every script passed
+     - +0.026 (D0)
+     - 0
+     - +0.032 (D0)
+     - not read
+     - 0
+     - 125,735 (D0 reference)
+     - 1.515 (D0)
+     - `36-configuration-reset-eco.rst`

@@ -28,30 +28,30 @@ paarl_se-b0,synth_cells,110284
 paarl_se-b0,timed_endpoints,101314
 paarl_se-b0,wire_length_um,4.92301e+06
 paarl_se_c0,bench_region_interval_cycles,1536
-paarl_se_c0,cell_area_um2,1.40333e+06
+paarl_se_c0,cell_area_um2,1.40356e+06
 paarl_se_c0,core_area_um2,6.12181e+06
 paarl_se_c0,die_area_um2,6.12181e+06
-paarl_se_c0,excepted_endpoints,60
+paarl_se_c0,excepted_endpoints,42
 paarl_se_c0,exceptions,10
 paarl_se_c0,hold_slack_ns,0.083719
 paarl_se_c0,max_delays_ns,28.845
 paarl_se_c0,period_ns,9.615
-paarl_se_c0,power_mw,247.334
-paarl_se_c0,setup_slack_ns,0.187375
-paarl_se_c0,synth_cells,119794
-paarl_se_c0,timed_endpoints,95126
-paarl_se_c0,wire_length_um,5.38638e+06
+paarl_se_c0,power_mw,246.984
+paarl_se_c0,setup_slack_ns,0.165786
+paarl_se_c0,synth_cells,119834
+paarl_se_c0,timed_endpoints,95156
+paarl_se_c0,wire_length_um,5.39982e+06
 paarl_se_d0,bench_region_interval_cycles,1536
-paarl_se_d0,cell_area_um2,1.51418e+06
+paarl_se_d0,cell_area_um2,1.51464e+06
 paarl_se_d0,core_area_um2,6.38032e+06
 paarl_se_d0,die_area_um2,6.38032e+06
-paarl_se_d0,excepted_endpoints,62
+paarl_se_d0,excepted_endpoints,44
 paarl_se_d0,exceptions,10
-paarl_se_d0,hold_slack_ns,0.044571
+paarl_se_d0,hold_slack_ns,0.032025
 paarl_se_d0,max_delays_ns,24
 paarl_se_d0,period_ns,8
-paarl_se_d0,power_mw,304.239
-paarl_se_d0,setup_slack_ns,0.034629
-paarl_se_d0,synth_cells,125691
-paarl_se_d0,timed_endpoints,104531
-paarl_se_d0,wire_length_um,5.57255e+06
+paarl_se_d0,power_mw,303.772
+paarl_se_d0,setup_slack_ns,0.026193
+paarl_se_d0,synth_cells,125735
+paarl_se_d0,timed_endpoints,104561
+paarl_se_d0,wire_length_um,5.59161e+06

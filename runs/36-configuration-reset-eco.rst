@@ -1,0 +1,205 @@
+36: the configuration reset mend, by an ECO of the register file
+================================================================
+
+The AXI4-Lite request registers sampled the raw ``cfg_rst_n`` pin, because the ready outputs that the pin gates also
+formed the address, data and read takes. The register file was mended in every revision so that only the first
+stage of the configuration reset synchronizer samples the pin, and a request acts on the third ``cfg_clk`` edge
+after its handshake, by which time the synchronized reset has cleared anything that the falling pin caught. The
+commit message of the mend gives the case edge by edge. This record covers the proof, the layouts and their checks.
+
+Proof
+-----
+
+``make cfg-reset-proof`` on the mended A0 RTL:
+
+.. code-block:: text
+
+   CFG RESET PROOF PASS: 2 of 2
+   CFG RESET BAD RUNS PASS: 2 of 2
+
+The structure part lists every register that ``cfg_rst_n`` reaches in the hub: only
+``u_hub.u_cfg_reset.u_sync.stage1`` and the five AXI4-Lite ready and valid outputs. The property part lets each
+register that samples the pin in its falling cycle take either level and proves by k-induction that no command
+reaches the core and no register changes after that cycle. On the RTL before the mend both parts fail: the structure
+check lists 13 registers behind the pin, and the property has a counterexample. The bad runs (the pin back in the
+write address handshake; a write acting on the edge after its handshake) fail as required.
+
+Layouts
+-------
+
+Run 84 laid out new syntheses of the mended RTL from the start. A new synthesis draws a new layout: C0 ended at
+-0.239 ns of setup and -0.018 ns of hold and D0 at -0.749 ns at the final stage, and A0 closed but its routing moved
+the lane-2 reseed net that the B0 ECO finds by its structure. Run 85, the first ECO of A0, repaired setup on routed
+wires with a margin of 0.1 ns, as the route stage does, and resized 1,013 cells of the unchanged lanes. Each revision therefore keeps its
+signed-off placement and routes, and the register file takes the change by an ECO (``make eco``): the stages up to
+routing build from the sources with the mend taken back out (``eco/cfg_reset_a0.patch``, ``eco/cfg_reset_c0.patch``),
+which gave release 1.2's syntheses and routed DEF files byte for byte (A0 fce8b9f1d7a6 and 99bcfbc2b0b6, C0
+4794cf6ec2dd and 9ada7044e697, D0 c3584ee15f1f and 0ecb1f0f7156), and the ECO stage brings the routed database to the
+revision's own RTL.
+
+The ECO trials, each judged at the final stage's extraction (setup, hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - A0
+     - C0
+     - D0
+   * - 86
+     - new cones as synthesis sized them, old cells locked in legalization, repair on routed wires at 0 ns with
+       every cell free
+     - -6.189, +0.047 (slews up to 3.79 ns: one new gate drove about 120 register enables)
+     - +0.187, +0.084
+     - +0.004, +0.042
+   * - 87
+     - slew, load and setup repair of the new logic at their first places, old cells and nets held
+     - +0.070, +0.052; 13 pins at 1.00 to 1.01 ns of slew (new flops' scan enables on the port's own net)
+     - +0.172, +0.082
+     - +0.010, +0.038
+   * - 88
+     - scan enables from the chain neighbour; repair on routed wires held to the new logic
+     - -0.897 on routed wires, stopped
+     - +0.187, +0.084, 2 slew pins
+     - +0.010, +0.038
+   * - 89
+     - new cells legalized before their repair, 20% slew and load margins
+     - -1.496 on routed wires, 283 pins at limits after 24 rounds, stopped
+     - +0.117, +0.084
+     - -0.022, +0.037
+   * - 90
+     - repair on routed wires free again, to 0.05 ns, with the other paths' slack kept (not spent for area)
+     - +0.068, +0.050
+     - +0.190, +0.078
+     - 0.000, +0.037 (``rst_n`` to ``m_strain_tvalid``)
+   * - 91
+     - port leaves taken from the buffer tree's net that fed the old logic; D0's synthesis of its own RTL with timed
+       ports; revised nets of an old net's function, by 128 random simulation words, taken from the routed netlist
+     - not run
+     - not run
+     - -0.366 (read data from ``s_axil_araddr``, 4.0 ns short at placement before repair)
+   * - 92
+     - the deepest of equal old nets taken (a shallower one had skipped hold buffers: A0's command_valid at 0.000 ns
+       of hold); speed priced at 30% of area in the ECO's repair
+     - +0.073, +0.052
+     - +0.187, +0.057
+     - -0.209, +0.018
+   * - 93
+     - new cells drawn to their neighbours' mean in 20 rounds before legalization
+     - +0.074, +0.053
+     - +0.128, +0.042
+     - +0.023, +0.014
+   * - 94
+     - hold repair of the new logic on the placement at 0.1 ns
+     - +0.074, +0.050; NOT-EQUIVALENT to the RTL
+     - +0.139, +0.084
+     - +0.025, +0.045
+   * - 95
+     - old nets taken only where the truth tables over at most 14 leaves are equal
+     - +0.073, +0.058; NOT-EQUIVALENT to the RTL
+     - +0.187, +0.084
+     - +0.033, +0.045
+   * - 96
+     - elements and ports with the same leaves compared by function too
+     - +0.071, +0.061; EQUIVALENT (736 s)
+     - +0.165, +0.084; EQUIVALENT (57 s)
+     - +0.026, +0.032; EQUIVALENT (33 s)
+
+In run 86 the routed repair, left free at 0 ns, also gave the slack of unchanged paths away for area, and C0's
+worst path fell from +0.187 to +0.172 ns in run 87. From run 90 the repair only takes paths under its margin and
+keeps the others' slack. D0's read data paths from ``s_axil_araddr`` have 7.4 ns of the 16 ns ``cfg_clk`` period
+after the port budget, and the copied cones came out 4 ns short at their first places: the new cells had been
+placed one at a time at the mean of their placed neighbours, so chains of new logic spread out and took inverter
+pairs on their long wires. Twenty rounds of that mean over all new cells drew the chains together.
+
+Run 94's A0 netlist failed the equivalence proof at ``s_axil_wready``, with 175 points apart. The random words had
+matched nets that differ only where a wide address decode is true, which 128 random patterns almost never set, so
+the copies took old nets of another function. From run 95 an old net stands in for a revised one only where both
+have the same leaves, at most 14, and the same truth table over them, which is exact, and the equivalence proof of
+each final netlist still judges the whole.
+
+Run 95's A0 netlist failed again at ``s_axil_wready``: ``write_address_full`` still took a write while the pin was
+low. Its new cone reads the same leaves as the old one, because in scan mode the register file's reset is the pin
+itself, so the pin stays among the leaves of every handshake register, and the ECO had judged a change by the leaves
+alone. From run 96 an element or output port with the same leaves is also compared by function, exactly up to 20
+leaves and by 4,096 random patterns above (43 more elements in A0, among them the write address and data registers
+and the response flag). The reference netlist for sign-off takes every element of the register file from the
+revised synthesis.
+
+Checks and sign-off
+-------------------
+
+Run 97 was ``make signoff SIGNOFF_FLAGS=--record`` on the working build of a7772fe (run 96's layouts). A0's project
+scripts passed, its equivalence proof among them (EQUIVALENT, 1,615 s with another run beside it), and sign-off's
+``electrical`` check failed:
+
+.. code-block:: text
+
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: s_axil_araddr[13], s_axil_araddr[8], s_axil_araddr[9]
+
+Those ports' own buffers had been named ``load_slew*`` by placement's repair, and the ECO script looked for buffers
+named ``input*``, so the copied address decode hung on the ports themselves. The run was stopped. The script now
+takes a port's one load besides antenna diodes and antenna loads as its buffer, whatever its name, and stops on a
+port without one; C0's and D0's edits came out unchanged, and A0's changed only there (run 100: +0.072 ns of setup
+and +0.058 ns of hold at the final stage).
+
+Run 98, a CI rehearsal of 7cc5bfd on a clean clone, was stopped in A0's equivalence proof after 1,783 s, when two
+sign-off runs beside it left the machine under 1 GB of free memory. Runs 101 (D0's sign-off beside C0's) and the
+B0 equivalence proof and base-layer XOR were stopped for the same reason.
+
+Run 99, ``make signoff-c0 SIGNOFF_FLAGS=--record`` on 7cc5bfd's files and run 96's C0 layout:
+
+.. code-block:: text
+
+   equiv 6_final: EQUIVALENT (exit 0) ... proof 57 s
+   C0 MUTANT TESTS PASS: 4 of 4
+   CFG RESET PROOF PASS: 2 of 2 on /var/cache/paarl_se/build/c0/src
+   PASS  slack        48 of 48 items passed, 1318 s
+   PASS  drc          3 of 3 items passed, 3115 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS paarl_se_c0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   ABSTRACT COMPARE PASS: 0 differences in outline and pins
+   make signoff-c0: every script and the C0 sign-off run passed
+
+C0: setup +0.166 ns (lane 2's window difference), hold +0.084 ns, 247.0 mW at tt, IR drop 0.239%, clock slew 144.3 ps
+at register pins at tt, tiles at most 64.8%, scan chains of 5,364, 5,332, 5,332, 5,375, 1,389 and 232 flops, 90% of
+mutants (survivors 6, 12 and 30, 9 set aside) and 95% of control mutants (93 survives).
+
+Run 102 ran A0's project scripts on run 100's layout: scan shift, reset state, the mutant proof, the capture command
+test, the configuration reset proof, the spare cells and the clock report passed; the equivalence proof was stopped
+at 1,422 s for memory, so run 100's A0 netlist has no verdict of the project's proof (run 96's, which differs in the
+four address bits' port nets, was EQUIVALENT). Run 103 ran B0's ECO on run 100's A0 and B0's scripts: the freeze
+table (116 nets, written to ``signoff/paarl_se_b0_frozen.toml``), clock report, spare cells, scan shift, reset state,
+mutant proof and tests, configuration reset proof, reseed reserve and reference netlist passed; ``b0-equiv`` and
+``b0-xor`` were stopped for memory.
+
+Run 104 was ``signoff run signoff/paarl_se.toml --record`` on run 100's A0 layout, beside D0's sign-off run. The
+kernel's out-of-memory killer stopped it after 1,426 s, with 23 checks passed and none failed (lock, design, size,
+bench, grid, structure, placement, macros, antenna, coverage, crossings, equiv, mutants, parasitics, electrical,
+corners, slack, gatesim, exceptions, constrained, clocks, sdc and power); routing, ir, rtl, lvs, drc and the goals
+were not reached, so A0 is not signed off on this layout and its rows of ``runs/signoff.csv`` stay release 1.2's.
+``make timing-compare`` after it passed on the flow's own reports.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 376 s
+   PASS  slack        48 of 48 items passed, 402 s
+   PASS  power        4 of 4 items passed, 971 s
+   Out of memory: Killed process 2951 (python3) total-vm:15637832kB, anon-rss:11510072kB
+
+Run 105 was ``make signoff-d0 SIGNOFF_FLAGS=--record`` on run 96's D0 layout, after C0's run and beside A0's:
+
+.. code-block:: text
+
+   equiv 6_final: EQUIVALENT (exit 0) ... proof 33 s
+   D0 MUTANT TESTS PASS: 4 of 4
+   CFG RESET PROOF PASS: 2 of 2 on /var/cache/paarl_se/build/d0/src
+   PASS  lvs          10 of 10 items passed, 2075 s
+   PASS  drc          3 of 3 items passed, 2943 s
+   SIGNOFF PASS paarl_se_d0: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+D0: setup +0.026 ns (``rst_n`` to ``m_strain_tvalid``), hold +0.032 ns, 303.8 mW at tt, IR drop 0.339%, clock slew
+148.4 ps at register pins at tt (at ``u_hub.u_regfile.write_wait[1]``, one of the ECO's flops, against 150 ps), scan
+chains of 5,946, 5,910, 5,910, 5,958, 1,389 and 232 flops, 93.3% of mutants (survivors 6 and 12) and 95% of control
+mutants (92 survives).
