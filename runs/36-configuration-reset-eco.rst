@@ -203,3 +203,7 @@ D0: setup +0.026 ns (``rst_n`` to ``m_strain_tvalid``), hold +0.032 ns, 303.8 mW
 148.4 ps at register pins at tt (at ``u_hub.u_regfile.write_wait[1]``, one of the ECO's flops, against 150 ps), scan
 chains of 5,946, 5,910, 5,910, 5,958, 1,389 and 232 flops, 93.3% of mutants (survivors 6 and 12) and 95% of control
 mutants (92 survives).
+
+Run 107 was ``make equiv`` on run 100's A0 netlist with the machine to itself after D0's run: the proof was still
+searching at 1,260 s when the session ended, so it was stopped without a verdict. The equivalence budget is now
+4,800 s, so that ``make ci`` waits for it.

@@ -1172,3 +1172,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 125,735 (D0 reference)
      - 1.515 (D0)
      - `36-configuration-reset-eco.rst`
+   * - 107
+     - 74bcc68, working build, run 100's A0
+     - make equiv alone on the machine: still searching at 1,260 s, stopped at the session's end; the budget became 4,800 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
