@@ -101,7 +101,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth-revised eco pictures-d0 d0-tree d0-bench d0-lanes d0-route d0-tracker-proof d0-mutant-tests signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs b0-mutant-tests synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-frozen
+.PHONY: synth-revised eco pictures-d0 d0-tree d0-bench d0-lanes d0-route d0-tracker-proof d0-mutant-tests signoff-d0 d0-abstract d0-abstract-bad d0-power-sources pictures-c0 signoff-c0 c0-route c0-tree c0-bench c0-mutant-tests c0-abstract c0-abstract-bad power-breakdown free-space mutant-proofs b0-mutant-proofs b0-mutant-tests synth floorplan place cts route final check-route signoff check-floorplan check-layout lanes-test model-test function-check early-check scan-sim reset-sim equiv ci versions clean b0-tree b0-bench b0-eco b0-equiv b0-xor b0-xor-bad clock-report check-spares check-final handoff handoff-bad handoff-bad-model timing-compare rc-compare area-growth b0-reseed pictures b0-reference b0-reference-bad b0-frozen
 
 # KIT COPIES
 # The SRAM view limits address and mask slew to 0.04 ns, which no cell meets, so the flow reads a copy without it.
@@ -467,8 +467,21 @@ B0_REFERENCE := $(B0)/reference/paarl_se_b0.v
 b0-reference:
 	@$(call require,b0-reference,$(RESULTS)/5_3_reference.v $(B0)/equiv/synth/1_synth.v)
 	@mkdir -p $(B0)/reference
-	python3 flow/b0_reference.py --a0 $(RESULTS)/5_3_reference.v --b0 $(B0)/equiv/synth/1_synth.v --out $(B0_REFERENCE) \
-	    --report $(B0)/reference/report.txt
+	python3 flow/b0_reference.py --a0 $(RESULTS)/5_3_reference.v --b0 $(B0)/equiv/synth/1_synth.v --prefix b0_metal_ \
+	    --out $(B0_REFERENCE) --report $(B0)/reference/report.txt
+
+# A0's reference holds copies from the register file ECO under the script's default prefix, so B0's copies under
+# that prefix repeat names, and the script must stop.
+b0-reference-bad:
+	@$(call require,b0-reference-bad,$(RESULTS)/5_3_reference.v $(B0)/equiv/synth/1_synth.v)
+	@mkdir -p $(B0)/reference/bad
+	@if python3 flow/b0_reference.py --a0 $(RESULTS)/5_3_reference.v --b0 $(B0)/equiv/synth/1_synth.v \
+	    --out $(B0)/reference/bad/paarl_se_b0.v --report $(B0)/reference/bad/report.txt \
+	    > $(B0)/reference/bad/run.log 2>&1; then \
+	    echo "b0-reference-bad: FAIL, the script wrote a reference with repeated names"; exit 1; fi
+	@grep -q "would stand twice\|is one of A0's already" $(B0)/reference/bad/run.log || \
+	    { cat $(B0)/reference/bad/run.log; echo "b0-reference-bad: FAIL, not stopped on a repeated name"; exit 1; }
+	@printf '%s\n' "b0-reference-bad: the script stops on repeated names: $$(tail -1 $(B0)/reference/bad/run.log)"
 
 # B0 FREEZE
 # Sign-off's [frozen] table for B0 holds li1, whose layer freeze also counts mcon vias. flow/b0_frozen.py lists the
@@ -977,7 +990,7 @@ check-route: final
 SIGNOFF_FLAGS  ?=
 A0_SCRIPTS      = check-final check-spares clock-report scan-sim reset-sim equiv mutant-proofs mutant-tests cfg-reset-proof \
                   rc-compare area-growth
-B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-frozen b0-checks b0-mutant-proofs b0-mutant-tests b0-cfg-reset-proof \
+B0_SCRIPTS      = b0-eco b0-equiv b0-reference b0-reference-bad b0-frozen b0-checks b0-mutant-proofs b0-mutant-tests b0-cfg-reset-proof \
                   b0-reseed b0-xor
 
 signoff: free-space final
@@ -1085,7 +1098,7 @@ free-space:
 # The netlist checks run on the routed database that check-route has just built, and so does the B0 ECO, through its
 # incremental routing and its equivalence proof.
 ci: free-space model-test lanes-test function-check check-floorplan check-layout early-check check-route equiv scan-sim reset-sim \
-    check-final clock-report mutant-proofs mutant-tests cfg-reset-proof b0-eco b0-equiv b0-reference b0-frozen b0-mutant-proofs \
+    check-final clock-report mutant-proofs mutant-tests cfg-reset-proof b0-eco b0-equiv b0-reference b0-reference-bad b0-frozen b0-mutant-proofs \
     b0-mutant-tests b0-cfg-reset-proof c0-bench latency c0-mutant-tests c0-cfg-reset-proof c0-route d0-bench d0-lanes d0-tracker-proof \
     d0-mutant-tests d0-cfg-reset-proof d0-route
 

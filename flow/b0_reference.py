@@ -178,6 +178,7 @@ def main():
                         help="state element names that may be replaced; others keep A0's logic")
     parser.add_argument("--replace-ports", action="store_true",
                         help="copy the cone of an output port that reads other leaves, rather than stop")
+    parser.add_argument("--prefix", default="b0_", help="start of the copies' instance and net names")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -224,9 +225,10 @@ def main():
     copied = {}
     new_nets = []
 
-    # Instances and nets share the module's names, so the copies take two prefixes.
-    def copy_name(text, prefix="b0_net_"):
-        return "\\" + prefix + text.strip().lstrip("\\") + " "
+    # Instances and nets share the module's names, so the copies take two prefixes. A0's netlist may be a reference
+    # that this script wrote already, with copies of its own, so a second pass takes another --prefix.
+    def copy_name(text, kind="net_"):
+        return "\\" + args.prefix + kind + text.strip().lstrip("\\") + " "
 
     def mapped(net):
         leaf = b0.leaf(net)
@@ -267,7 +269,7 @@ def main():
                     new_nets.extend(new_pins[pin])
                 else:
                     new_pins[pin] = [mapped(net) for net in bits]
-            copied[current] = (copy_name(current, "b0_cell_"), master, new_pins)
+            copied[current] = (copy_name(current, "cell_"), master, new_pins)
 
     replaced = {}
     for key in sorted(reasons):
@@ -295,7 +297,7 @@ def main():
         if b0.leaf(port) is not None:
             sys.exit(f"b0-reference: output port {port} is driven by a leaf in B0")
         copy = mapped(port)
-        old = copy_name(port, "b0_replaced_")
+        old = copy_name(port, "replaced_")
         new_nets.append(old)
         for name in a0.order:
             pins = a0.instances[name][1]
@@ -336,6 +338,19 @@ def main():
             loads[net] -= 1
             if loads[net] == 0 and net in a0.driver:
                 queue.append(a0.driver[net][0])
+
+    # Names must not repeat, since a copy named like one of A0's instances or nets would stand twice in the module.
+    written = [name for name in kept if name not in swept] + [name for name, _, _ in replaced.values()] + \
+        [name for name, _, _ in copied.values()]
+    seen = set()
+    for name in written:
+        if name.strip() in seen:
+            sys.exit(f"b0-reference: instance name {name.strip()} would stand twice; give another --prefix")
+        seen.add(name.strip())
+    a0_nets = {net.strip() for net in list(a0.driver) + list(a0.loads) + list(a0.ports)}
+    for net in set(new_nets):
+        if net.strip() in a0_nets:
+            sys.exit(f"b0-reference: net {net.strip()} is one of A0's already; give another --prefix")
 
     def instance_text(master, name, pins):
         lines = [f"  {master} {name} ("]
