@@ -1,32 +1,32 @@
 name,figure,value
 paarl_se,bench_region_interval_cycles,1536
-paarl_se,cell_area_um2,1.37645e+06
+paarl_se,cell_area_um2,1.37663e+06
 paarl_se,core_area_um2,6.12181e+06
 paarl_se,die_area_um2,6.12181e+06
-paarl_se,excepted_endpoints,498
+paarl_se,excepted_endpoints,318
 paarl_se,exceptions,11
-paarl_se,hold_slack_ns,0.056414
+paarl_se,hold_slack_ns,0.057812
 paarl_se,max_delays_ns,36.96
 paarl_se,period_ns,9.615
-paarl_se,power_mw,315.6
-paarl_se,setup_slack_ns,0.074879
-paarl_se,synth_cells,110842
-paarl_se,timed_endpoints,101292
-paarl_se,wire_length_um,4.91727e+06
+paarl_se,power_mw,315.276
+paarl_se,setup_slack_ns,0.072902
+paarl_se,synth_cells,110854
+paarl_se,timed_endpoints,101324
+paarl_se,wire_length_um,4.97687e+06
 paarl_se-b0,bench_region_interval_cycles,1536
-paarl_se-b0,cell_area_um2,1.37645e+06
+paarl_se-b0,cell_area_um2,1.37663e+06
 paarl_se-b0,core_area_um2,6.12181e+06
 paarl_se-b0,die_area_um2,6.12181e+06
-paarl_se-b0,excepted_endpoints,226
+paarl_se-b0,excepted_endpoints,46
 paarl_se-b0,exceptions,10
-paarl_se-b0,hold_slack_ns,0.056445
+paarl_se-b0,hold_slack_ns,0.057786
 paarl_se-b0,max_delays_ns,28.845
 paarl_se-b0,period_ns,9.615
-paarl_se-b0,power_mw,315.634
-paarl_se-b0,setup_slack_ns,0.08164
-paarl_se-b0,synth_cells,110284
-paarl_se-b0,timed_endpoints,101314
-paarl_se-b0,wire_length_um,4.92301e+06
+paarl_se-b0,power_mw,315.31
+paarl_se-b0,setup_slack_ns,0.080046
+paarl_se-b0,synth_cells,110939
+paarl_se-b0,timed_endpoints,101346
+paarl_se-b0,wire_length_um,4.98253e+06
 paarl_se_c0,bench_region_interval_cycles,1536
 paarl_se_c0,cell_area_um2,1.40356e+06
 paarl_se_c0,core_area_um2,6.12181e+06
