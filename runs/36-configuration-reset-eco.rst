@@ -207,3 +207,56 @@ mutants (92 survives).
 Run 107 was ``make equiv`` on run 100's A0 netlist with the machine to itself after D0's run: the proof was still
 searching at 1,260 s when the session ended, so it was stopped without a verdict. The equivalence budget is now
 4,800 s, so that ``make ci`` waits for it.
+
+Run 108 was ``signoff run signoff/paarl_se.toml --record`` on 97b95d4's files and run 100's A0 layout, with the
+machine to itself (27 GB at its peak):
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 532 s
+   PASS  ir           2 of 2 items passed, 988 s
+   PASS  routing      6 of 6 items passed, 1095 s
+   PASS  rtl          7 of 7 items passed, 1312 s
+   PASS  lvs          10 of 10 items passed, 1478 s
+   PASS  drc          3 of 3 items passed, 2290 s
+   SIGNOFF PASS paarl_se: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A0: setup +0.073 ns, hold +0.058 ns, 315.3 mW at tt, IR drop 0.321%, clock slew 136.6 ps at register pins at tt,
+no router or DRC fault, 96.7% of mutants (11 survives) and 95% of control mutants (91 survives). The sign-off run
+excepts 318 endpoints, against 498 before the mend, because the crossing waiver from ``cfg_rst_n`` is gone. The clock
+report puts ``cfg_clk`` 0.129 ns after ``core_clk`` at the hub at ss (limit 0.15 ns), against 0.072 ns before the
+ECO; the cause was not traced.
+
+Run 109, ``signoff run signoff/paarl_se_b0.toml --record`` on run 103's B0 layout, failed its ``size``, ``equiv`` and
+``gatesim`` checks at once: synthesis of the reference netlist stopped on an instance name given twice.
+
+.. code-block:: text
+
+   ERROR gatesim      12 of 13 items passed, 1005 s
+         error synth/build: yosys exited with 1: .../paarl_se_b0.v:713098: ERROR: Cannot add cell
+         `\b0_cell__131143_' because a cell with the same name was already created at .../paarl_se_b0.v:708276
+
+B0's reference is written by ``flow/b0_reference.py`` from A0's reference, and since the ECO that netlist already
+holds the register file's copies under the script's ``b0_`` prefix, so a copy from the B0 synthesis could take the
+same name. The script now takes ``--prefix`` (``b0_metal_`` for B0), and stops on an instance or net name that would
+stand twice; ``make b0-reference-bad`` runs it with the old prefix and requires that stop. A0's reference written by
+the fixed script is byte for byte the one that run 108 signed off. The run was stopped after the error, and run 111
+repeated it on the new reference:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 554 s
+   PASS  frozen       9 of 9 items passed, 1081 s
+   PASS  gatesim      24 of 24 items passed, 1225 s
+   PASS  lvs          10 of 10 items passed, 2580 s
+   PASS  drc          3 of 3 items passed, 3528 s
+   SIGNOFF PASS paarl_se-b0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+B0: setup +0.080 ns, hold +0.058 ns, 315.3 mW, IR drop 0.321%, 93.3% of mutants (12 and 13 survive) and 95% of
+control mutants (91 survives).
+
+Run 110 was ``make equiv`` on run 100's A0 netlist beside run 111: EQUIVALENT after 4,276 s of the 4,800 s budget.
+Run 112 was ``make b0-equiv``: EQUIVALENT in 121 s. Run 114 ran ``make b0-xor``, which passed every layer from the
+wells to li1 (552 s), ``make b0-xor-bad``, whose moved cell and added li1 square both failed as required, and ``make
+timing-compare``, which found the flow's 166 path pairs within 2% of their mode's period of sign-off's (largest
+difference 0.575 ns).

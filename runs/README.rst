@@ -1183,3 +1183,69 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - not read
      - `36-configuration-reset-eco.rst`
+   * - 108
+     - 97b95d4, working build, run 100's A0
+     - signoff run signoff/paarl_se.toml --record: SIGNOFF PASS paarl_se (29), alone on the machine
+     - +0.073
+     - 0
+     - +0.058
+     - not read
+     - 0
+     - 110,854 (reference)
+     - 1.377
+     - `36-configuration-reset-eco.rst`
+   * - 109
+     - 97b95d4, working build, run 103's B0
+     - signoff run signoff/paarl_se_b0.toml --record: size, equiv and gatesim ERROR, a repeated instance name in the B0 reference; stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not read
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 110
+     - 97b95d4, working build, run 100's A0
+     - make equiv beside run 111: EQUIVALENT, proof 4,276 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 111
+     - a8687bb, working build, run 103's B0
+     - signoff run signoff/paarl_se_b0.toml --record on the fixed reference: SIGNOFF PASS paarl_se-b0 (30)
+     - +0.080 (B0)
+     - 0
+     - +0.058 (B0)
+     - not read
+     - 0
+     - 110,939 (B0 reference)
+     - 1.377
+     - `36-configuration-reset-eco.rst`
+   * - 112
+     - a8687bb, working build, run 103's B0
+     - make b0-equiv: EQUIVALENT, proof 121 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 114
+     - 6ae6b30, working build, runs 100 and 103
+     - make b0-xor (PASS, 553 s), b0-xor-bad (both bad layouts failed as required), timing-compare (PASS, 166 pairs, largest 0.575 ns)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - `36-configuration-reset-eco.rst`
