@@ -260,3 +260,7 @@ Run 112 was ``make b0-equiv``: EQUIVALENT in 121 s. Run 114 ran ``make b0-xor``,
 wells to li1 (552 s), ``make b0-xor-bad``, whose moved cell and added li1 square both failed as required, and ``make
 timing-compare``, which found the flow's 166 path pairs within 2% of their mode's period of sign-off's (largest
 difference 0.575 ns).
+
+Run 115 wrote and read back A0's and B0's hand-off views on these layouts (``make handoff``, ``make handoff
+REVISION=b0``): 12 of 12 read-back checks and the model comparison (3,768 arcs in 3 corners) passed on each, and C0's
+and D0's abstracts still compare equal to A0's new views in outline, pins and strap ends.

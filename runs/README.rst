@@ -1249,3 +1249,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - not read
      - not read
      - `36-configuration-reset-eco.rst`
+   * - 115
+     - faf8447, working build, runs 100 and 103
+     - make handoff and handoff REVISION=b0 (READBACK PASS: 12 checks and MODEL COMPARE PASS on each), c0-abstract and d0-abstract against the new A0 views (PASS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - `36-configuration-reset-eco.rst`
