@@ -12,6 +12,13 @@ PNR_CMD       = $(PNR_EXE) -exit -no_init
 # does not. Every layout session sources this file.
 export PNR_TIMING_HOOK := $(abspath tools/timing_hook.tcl)
 
+# The layout tool's own options and commands that the flow scripts use stand behind procedures in this file, which
+# every layout session sources.
+export PNR_OPTIONS := $(abspath tools/pnr_options.tcl)
+
+# The hook files that every layout session sources, whose content is an input of each layout stage.
+PNR_HOOKS := tools/timing_hook.tcl tools/pnr_options.tcl
+
 # Setup repair on routed wires is a command of the layout tool's own: the routing and ECO scripts source this file
 # and call its procedure.
 export PNR_ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
