@@ -154,7 +154,8 @@ synth-revised: $(RTL_LIST) $(SRAM_LIB) $(SRAM_LEF)
 	    RESULTS_DIR=$(abspath $(REVISED)) REPORTS_DIR=$(abspath $(REVISED))/reports SYNTH_UNTIMED_PORTS=0 $(SYNTH_CMD))
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SDC_FILE) flow/setup.tcl $(PNR_HOOKS) \
+                   $(REVISION_SETTINGS) flow/floorplan.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl
 
 floorplan: synth $(SRAM_LEF)
@@ -162,7 +163,8 @@ floorplan: synth $(SRAM_LEF)
 	    $(PNR_CMD) flow/floorplan.tcl && $(PNR_CMD) flow/scan_swap.tcl && $(PNR_CMD) flow/pdn.tcl)
 
 # PLACEMENT
-PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.def $(SDC_FILE) flow/setup.tcl $(PNR_HOOKS) $(REVISION_SETTINGS) \
+               flow/place.tcl flow/scan_stitch.tcl \
                flow/spares.tcl flow/picture.tcl
 
 place: floorplan
@@ -171,14 +173,16 @@ place: floorplan
 	    PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png $(IMAGE_CMD) flow/picture.tcl)
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/cts.tcl flow/tracker_spares.tcl
+CTS_INPUTS = $(RESULTS)/3_place.def $(SDC_FILE) flow/setup.tcl $(PNR_HOOKS) $(REVISION_SETTINGS) flow/cts.tcl \
+             flow/tracker_spares.tcl
 
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def,$(PNR_CMD) flow/cts.tcl)
 
 # ROUTING
 # Global routing and its repair, the gate on the router's capacity, then detailed routing in a second session.
-ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl $(REVISION_SETTINGS) flow/route.tcl flow/detail_route.tcl flow/tracker_spares.tcl \
+ROUTE_INPUTS = $(RESULTS)/4_cts.def $(SDC_FILE) $(SRAM_LEF) flow/setup.tcl $(PNR_HOOKS) $(REVISION_SETTINGS) \
+               flow/route.tcl flow/detail_route.tcl flow/tracker_spares.tcl \
                flow/congestion.py tools/route_gate.sh tools/routed_repair.tcl
 
 route: cts
@@ -196,7 +200,7 @@ ECO_SCOPE  := u_hub.u_regfile.*
 # extraction (runs/ record of D0's port nets).
 ECO_MARGIN := $(if $(filter d0,$(REVISION)),0.1,0.05)
 ECO_MORE   := $(if $(filter d0,$(REVISION)),1,0)
-ECO_INPUTS  = $(RESULTS)/5_route.def $(RESULTS)/1_synth.v $(REVISED)/1_synth.v $(SDC_FILE) flow/setup.tcl \
+ECO_INPUTS  = $(RESULTS)/5_route.def $(RESULTS)/1_synth.v $(REVISED)/1_synth.v $(SDC_FILE) flow/setup.tcl $(PNR_HOOKS) \
               $(REVISION_SETTINGS) flow/cone_eco.py flow/cone_eco.tcl flow/b0_reference.py tests/scan/netlist.tcl \
               tools/eco_repair.tcl
 
@@ -214,7 +218,8 @@ eco: route synth-revised
 # The stream takes every cell and macro from the kit's GDS, placed and wired as the routed DEF gives them.
 GDS_LIBRARIES = $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 LAYER_MAP     = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-FINAL_INPUTS  = $(RESULTS)/5_3_eco.def $(SDC_FILE) flow/setup.tcl $(REVISION_SETTINGS) flow/final.tcl flow/extract.tcl \
+FINAL_INPUTS  = $(RESULTS)/5_3_eco.def $(SDC_FILE) flow/setup.tcl $(PNR_HOOKS) $(REVISION_SETTINGS) flow/final.tcl \
+                flow/extract.tcl \
                 flow/final_timing.tcl flow/gds.py flow/picture.tcl
 
 # $(1) DEF, $(2) SPEF, $(3) corner, $(4) extraction rules

@@ -111,7 +111,7 @@ of bridges follows. The spare islands hold no diode.
 
 The script then fails, and writes no database, on any of these:
 
-* an antenna violation (``check_antennas``), a router violation (``detailed_route -check_only``) or a net with two
+* an antenna violation (``check_antennas``), a violation in the router's own check of the routes, or a net with two
   or more pins and no wire
 * a li1 shape that was added or removed since the start. Path segments and patches on li1 fail outright. An mcon via
   that comes or goes passes only where its li1 pad lies inside the li1 of a pin that the net has or had, so the drawn

@@ -236,7 +236,7 @@ foreach term [$clock_net getITerms] {
 # copied, because the metal-only revision joins spare flops to the tracker's own gated leaf. Leaves aim at 0.2 ns
 # of slew at the registers at ss: aims of 0.13, 0.2 and 0.3 ns built 3,078, 1,966 and 1,641 tree cells, and 0.3 ns
 # gave 196 ps at tt, over sign-off's 150 ps.
-clock_tree_synthesis -buf_list $tree_builder_cells -root_buf $trunk_cell -max_slew 0.2 -max_skew 0.15 -no_gate_clones
+clock_tree_synthesis -buf_list $tree_builder_cells -root_buf $trunk_cell {*}[pnr_tree_options 0.2 0.15]
 
 # SRAM TAPS
 # Each lane's three macros hang on a tap fed straight from the trunk node in its channel, with a small tree of
@@ -252,7 +252,7 @@ dict for {lane macros} $lane_macros {
     dict set sram_taps $lane $net
 }
 clock_tree_synthesis -clk_nets [lmap net [dict values $sram_taps] { $net getName }] -buf_list $tree_cells \
-    -root_buf $trunk_cell -max_slew 0.13 -no_gate_clones
+    -root_buf $trunk_cell {*}[pnr_tree_options 0.13 {}]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -346,7 +346,7 @@ close $summary
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[pnr_design_repair_options]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -365,13 +365,13 @@ report_worst_slack -min -digits 3 >> $timing
 report_clock_skew -digits 3 >> $timing
 report_clock_skew -hold -digits 3 >> $timing
 report_clock_latency -digits 3 >> $timing
-report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+report_checks {*}[pnr_corner slow] -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $timing
-report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+report_checks {*}[pnr_corner fast] -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $timing
 set data_pins [lmap pin [all_registers -data_pins] { get_full_name $pin }]
 set tracker_inputs [get_pins [lsearch -all -inline -glob $data_pins *u_tracker.u_slope.taps*]]
-report_checks -corner slow -path_delay max -to $tracker_inputs -format full_clock_expanded -digits 3 \
+report_checks {*}[pnr_corner slow] -path_delay max -to $tracker_inputs -format full_clock_expanded -digits 3 \
     > $reports/4_cts_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_drv.txt
 

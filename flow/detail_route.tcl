@@ -32,7 +32,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 check_antennas -report_file $reports/5_2_antennas.txt
-detailed_route -check_only -output_drc $reports/5_2_route_drc_check.rpt
+pnr_route_check $reports/5_2_route_drc_check.rpt
 
 # FILL AND SUPPLIES
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -499,7 +499,7 @@ proc drive_copy {net point name} {
 }
 
 proc path_slack {pin} {
-    set paths [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow]
+    set paths [find_timing_paths -through [get_pins $pin] -path_delay max {*}[pnr_corner slow]]
     if {[llength $paths] == 0} {
         return "none"
     }
@@ -768,7 +768,7 @@ if {!$routed} {
 
     # The router cures antennas with bridges alone, since its default cure adds diodes and repeaters, which a
     # metal-only revision cannot take. The spare islands hold no diode.
-    set route_options {-bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 -bridge_antennas}
+    set route_options [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[pnr_antenna_bridge_options]]
     detailed_route -output_drc $eco_reports/eco_b0_drc.rpt {*}$route_options
     for {set round 1} {$round <= 2} {incr round} {
         set antennas [check_antennas]
@@ -787,7 +787,7 @@ if {!$routed} {
 
     set drc_file $eco_reports/eco_b0_drc_check.rpt
     file delete $drc_file
-    detailed_route -check_only -output_drc $drc_file
+    pnr_route_check $drc_file
     if {![file exists $drc_file]} {
         lappend failures "the router check wrote no report"
     } else {
@@ -872,7 +872,7 @@ puts $report "saturation flag setup slack [path_slack [$saturated getName]/D] ns
 puts $report "status read setup slack [path_slack [$read_mux getName]/X] ns through the read mux"
 puts $report "design worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns\
     (estimates on this session's extraction)"
-report_checks -corner slow -path_delay max -through [get_pins [[lindex [dict get $after [lindex $lanes 0]] 0] getName]/X] \
+report_checks {*}[pnr_corner slow] -path_delay max -through [get_pins [[lindex [dict get $after [lindex $lanes 0]] 0] getName]/X] \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $eco_reports/eco_b0_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_reports/eco_b0_drv.txt
 close $report

@@ -14,13 +14,13 @@ set timing $reports/6_final_timing.txt
 report_worst_slack -max -digits 3 > $timing
 report_tns -digits 3 >> $timing
 report_worst_slack -min -digits 3 >> $timing
-report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $timing
-report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $timing
-report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $timing
-report_checks -corner fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $timing
+report_checks {*}[pnr_corner slow] -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $timing
+report_checks {*}[pnr_corner slow] -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $timing
+report_checks {*}[pnr_corner fast] -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $timing
+report_checks {*}[pnr_corner fast] -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $timing
 set data_pins [lmap pin [all_registers -data_pins] { get_full_name $pin }]
 set tracker_inputs [get_pins [lsearch -all -inline -glob $data_pins *u_tracker.u_slope.taps*]]
-report_checks -corner slow -path_delay max -to $tracker_inputs -format full_clock_expanded -digits 3 \
+report_checks {*}[pnr_corner slow] -path_delay max -to $tracker_inputs -format full_clock_expanded -digits 3 \
     > $reports/6_final_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.txt
 

@@ -2,6 +2,8 @@ set design $::env(DESIGN)
 set views $::env(CHECK_VIEWS)
 set work $::env(CHECK_WORK)
 set_thread_count $::env(NUM_THREADS)
+# The tool layer's procedures for the options of its own that the flow uses.
+source $::env(PNR_OPTIONS)
 set start [clock seconds]
 
 # One line in the read-back report, PASS or FAIL with the faults. A fault also ends the session with an error.
@@ -150,7 +152,7 @@ if {$stopped} {
     record $faults "$trial, not routed, [expr {[clock seconds] - $start}] s"
 }
 set check_report [file join $work pin_access_check.rpt]
-detailed_route -check_only -output_drc $check_report
+pnr_route_check $check_report
 write_def [file join $work pin_access.def]
 
 # RESULT

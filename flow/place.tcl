@@ -219,16 +219,13 @@ if {[llength $lane_density] == 4} {
 }
 
 # Repair gives the slack beyond its aim back for area.
-set_opt_config -spend_slack 1
 # A revision may price speed in area lower than the tool's default, for placement's repairs at least.
-if {$area_per_period ne ""} {
-    set_opt_config -area_per_period $area_per_period
-}
+pnr_repair_tradeoff 1 $area_per_period
 
 # GLOBAL PLACEMENT
 # The target density sits between the block's 55% and the 65% bar for a tile, so the placer spreads the lanes over
 # their channels, gaps and strips and leaves room for the tree and repair.
-global_placement -timing_driven -virtual_cts -density $placement_density
+global_placement -timing_driven {*}[pnr_placement_options] -density $placement_density
 
 # The density limits only steer global placement. They go now, because the legalizer takes them for hard
 # blockages over the taps.
@@ -262,7 +259,7 @@ estimate_parasitics -placement
 
 # REPAIR
 # scan_en is held by case analysis in the functional mode, so its net is buffered only on request.
-repair_design -case_ports
+repair_design {*}[pnr_design_repair_options]
 repair_timing -setup -setup_margin 0.0
 
 # LEGALIZATION
@@ -276,7 +273,7 @@ set timing $reports/3_place_timing.txt
 report_tns -digits 3 > $timing
 report_wns -digits 3 >> $timing
 report_worst_slack -max -digits 3 >> $timing
-report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+report_checks {*}[pnr_corner slow] -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $timing
 
 # the unwrap tracker's loop, the SRAM read into its capture flops beside the macro, and the worst SRAM read
@@ -286,9 +283,9 @@ set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_nam
     -filter "direction == output"]
 set capture_inputs [get_fanout -from $sram_outputs -endpoints_only -levels 4]
 set paths $reports/3_place_paths.txt
-report_checks -corner slow -path_delay max -to $tracker_inputs -format full -digits 3 > $paths
-report_checks -corner slow -path_delay max -through $sram_outputs -to $capture_inputs -format full -digits 3 >> $paths
-report_checks -corner slow -path_delay max -through $sram_outputs -format full -digits 3 >> $paths
+report_checks {*}[pnr_corner slow] -path_delay max -to $tracker_inputs -format full -digits 3 > $paths
+report_checks {*}[pnr_corner slow] -path_delay max -through $sram_outputs -to $capture_inputs -format full -digits 3 >> $paths
+report_checks {*}[pnr_corner slow] -path_delay max -through $sram_outputs -format full -digits 3 >> $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.txt
 
 # Density of each lane tile, the spine and the hub: cells (taps and buffers included) over the rows in the tile.

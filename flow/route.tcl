@@ -27,11 +27,11 @@ proc report_timing_to {file} {
     report_worst_slack -max -digits 3 > $file
     report_tns -digits 3 >> $file
     report_worst_slack -min -digits 3 >> $file
-    report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+    report_checks {*}[pnr_corner slow] -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
         -digits 3 >> $file
-    report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+    report_checks {*}[pnr_corner slow] -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
         -digits 3 >> $file
-    report_checks -corner fast -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
+    report_checks {*}[pnr_corner fast] -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
         -digits 3 >> $file
 }
 
@@ -77,9 +77,9 @@ global_route -start_incremental
 repair_design
 # Setup repair on the global routes changes the cells of failing paths alone. By default the tool sizes every cell
 # together before routing, which upsized 9,456 cells, most of them on paths that met, on a route that started 0.16 ns
-# clear. At placement and after the tree, where hundreds of ends fail, the default is kept: with -few_cells both
-# stages left over 1 ns of setup unrepaired.
-repair_timing -setup -setup_margin 0.05 -few_cells
+# clear. At placement and after the tree, where hundreds of ends fail, the default is kept: with the repair of failing
+# paths alone both stages left over 1 ns of setup unrepaired.
+repair_timing -setup -setup_margin 0.05 {*}[pnr_setup_repair_options]
 repair_timing -hold -hold_margin 0.1
 
 # AREA RECOVERY

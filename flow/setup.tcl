@@ -10,6 +10,8 @@ set_thread_count $::env(NUM_THREADS)
 if {$::env(PNR_TIMING_HOOK) ne ""} {
     source $::env(PNR_TIMING_HOOK)
 }
+# The tool layer's procedures for the options of its own that the flow uses.
+source $::env(PNR_OPTIONS)
 
 # CORNERS
 # The SRAM has a typical view only, which serves both corners; the SDC derates it. Reading it twice warns that
@@ -59,7 +61,7 @@ set tech [[ord::get_db] getTech]
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [$tech findLayer $layer] setResistance $ohms
 }
-set_extraction_rules_file $::env(RCX_SLOW)
+pnr_extraction_rules $::env(RCX_SLOW)
 
 # SCAN TWINS
 # Every flop has a mux-D scan twin of the same size and pins plus SCD and SCE (dfxtp to sdfxtp, edfxtp to sedfxtp).

@@ -102,7 +102,7 @@ sign-off's extraction of the final layout, net by net (medians, nets matched by 
 
 The first figure of each pair is run 11's setting, fixed per-layer values from the kit's max rules (a minimum wire
 with neighbours on both sides) and no via resistance. The second is the forecast from the kit's rules file
-(``set_extraction_rules_file``) with the cut resistances that sign-off applies. With the fixed values the global
+with the cut resistances that sign-off applies. With the fixed values the global
 route read short nets 1.6 to 2.4 times too heavy, and the placement read every resistance low, most on short
 nets, where the vias dominate. On the same clock-tree database the fixed values read WNS +0.251 ns at placement and
 -1.081 ns (TNS -381.5 ns) on the global routes, and the forecast -0.079 and +0.004 ns. ``make rc-compare`` repeats
@@ -195,7 +195,7 @@ and hold are the final stage's (the layout tool's extraction in runs 12 to 14, O
      - 1,406,714
      - +0.075 / +0.057
    * - 22
-     - repair gives slack beyond its aim for area (``set_opt_config -spend_slack 1``)
+     - repair gives slack beyond its aim back for area
      - 63.5 to 64.5%
      - 65.2%
      - 1,396,611

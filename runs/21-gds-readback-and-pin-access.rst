@@ -15,8 +15,8 @@ and so to ``make signoff``. Both read the views that chip integration takes:
   31.28 um larger than the block on every side, places the block as a firm macro, and puts a top pin of the same
   layer and cross-section 2 um beyond the outline edge that each block pin faces, notch edges included. One net
   joins each pair. The router then routes the top on met1 to met4 (``global_route``, ``detailed_route``), and the
-  check passes when every net has wire on its pin layer, or a via to it, touching both its pins and a
-  ``detailed_route -check_only`` run after it finds no marker.
+  check passes when every net has wire on its pin layer, or a via to it, touching both its pins and the
+  router's check of the routes alone, run after it, finds no marker.
 
 Both run in seconds: the GDS check in 4.4 s, most of it reading the 190 MB GDS, and the trial in under a second.
 The whole ``make handoff`` of A0 took 43 s on four threads, against 40 s without them.

@@ -109,7 +109,7 @@ fix both:
   ``CORES`` of 1 and 2.
 - ``electrical``: 6 pins over the slew limit, all on one net behind the ``scan_mode`` port (1.334 ns at the inverter
   that drives it, 1.340 ns at its loads). Repair leaves nets under case analysis alone, and C0 hangs more muxes on
-  this one. The last repair before detailed routing now takes such nets too (``-case_ports``).
+  this one. The last repair before detailed routing now buffers such nets too.
 
 Sign-off of run 49
 ------------------
