@@ -6,7 +6,7 @@ set -eu
 work=$(realpath -m "$1")
 netlist=$(realpath "$2")
 label=${3:-equiv}
-budget=4800
+budget=6000
 
 rm -rf "$work"
 mkdir -p "$work/in" "$work/synth"
