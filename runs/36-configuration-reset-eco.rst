@@ -264,3 +264,21 @@ difference 0.575 ns).
 Run 115 wrote and read back A0's and B0's hand-off views on these layouts (``make handoff``, ``make handoff
 REVISION=b0``): 12 of 12 read-back checks and the model comparison (3,768 arcs in 3 corners) passed on each, and C0's
 and D0's abstracts still compare equal to A0's new views in outline, pins and strap ends.
+
+The layout scripts still called some of the layout tool's own options directly. They now call procedures in
+``tools/pnr_options.tcl``, and every layout stage counts the hook files among its inputs, so every stage ran again in
+run 113, a CI rehearsal (``.ci/run``) on a clean clone of d5ff4e4 with an empty home folder. It passed in 7,247 s,
+and every netlist, routed DEF, ECO DEF and reference netlist of A0, C0 and D0, and B0's DEF, netlist and reference,
+came out byte for byte as the files that runs 108, 111, 99 and 105 signed off:
+
+.. code-block:: text
+
+   A0  5_route.def 99bcfbc2b0b6  5_3_eco.def 384d01cd90b9  5_3_reference.v 71cc749a27c7
+   C0  5_route.def 9ada7044e697  5_3_eco.def d1c679039e81  5_3_reference.v b2e0319c7ed0
+   D0  5_route.def 0ecb1f0f7156  5_3_eco.def b1a183803a8d  5_3_reference.v 0648e4d4e868
+   B0  6_b0.def 2462a21a7f53     6_b0.v 0df850fbb24a        paarl_se_b0.v 4ba3f887843f
+
+A0's equivalence proof took 4,068 s of the rehearsal, against 736 s on run 96's netlist, so its budget is now 6,000 s,
+which keeps ``make ci`` within about 155 minutes at the worst. Run 116 tried a stage synthesis that follows the base
+synthesis' operators, as B0's proof does (``-like``, 526 of 529 operators followed): it was still searching at
+1,380 s, no faster, and was dropped. Why the proof of run 100's netlist takes five times run 96's was not found.

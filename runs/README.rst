@@ -1260,3 +1260,25 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - not read
      - not read
      - `36-configuration-reset-eco.rst`
+   * - 113
+     - d5ff4e4, clean clone, empty home folder
+     - make ci (CI rehearsal) passed in 120.8 minutes; A0, B0, C0 and D0 netlists, DEF files and reference netlists byte for byte those of runs 108, 111, 99 and 105; A0's equivalence proof 4,068 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
+   * - 116
+     - 87efb5c with a trial of the equivalence target, working build, run 100's A0
+     - make equiv with the stage synthesis guided by the base synthesis' operators (526 of 529 followed): still searching at 1,380 s, stopped; the trial was dropped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 110,842
+     - not read
+     - `36-configuration-reset-eco.rst`
