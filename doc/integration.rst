@@ -3,7 +3,7 @@ Paarl-SE integration
 
 Paarl-SE is a hard block of the interrogator chip. It is one flat sky130hd level, ``paarl_se``, with four strain lanes and twelve 512x32 SRAMs in an L-shaped outline. The range-transform block sits in the notch at the northeast corner and drives the bin stream into the two notch edges. Strain leaves on the west edge, and the AXI4-Lite port, the configuration clock, the resets and the scan pins enter on the south edge. What the ports and registers do is specified in Paarl-SE interface, and how the block is built is in Paarl-SE plan.
 
-These notes are for the chip team that places the block and later takes its metal-only revisions. Figures come from run 28 (commit fb8817d), in which ``make signoff`` rebuilt A0 and B0 from a clean checkout, and hold for run 31, the release run of commit ba214b6, whose netlists and DEF files equal run 28's byte for byte and in which both revisions passed the whole sign-off run with ``--release``. Figures marked "run 11 layout" were read from the routed DEF of run 11 (its ``DIEAREA``, ``PINS``, ``SPECIALNETS`` and ``COMPONENTS`` sections); the outline, the pins and the supply straps of run 28's DEF are the same, because the floorplan and power grid scripts and their inputs did not change. Each figure is given once with its source, so a later run changes it in one place.
+These notes are for the chip team that places the block and later takes its metal-only revisions. Figures come from run 28 (commit fb8817d), in which ``make signoff`` rebuilt A0 and B0 from a clean checkout, and hold for run 31, the release run of commit ba214b6, whose netlists and DEF files equal run 28's byte for byte and in which both revisions passed the whole sign-off run with ``--release``. Figures marked "run 11 layout" were read from the routed DEF of run 11 (its ``DIEAREA``, ``PINS``, ``SPECIALNETS`` and ``COMPONENTS`` sections); the outline, the pins and the supply straps of run 28's DEF are the same, because the floorplan and power grid scripts and their inputs did not change. Each figure is given once with its source, so a later run changes it in one place. Since the configuration reset mend, the layouts are release 1.2's placement and routes with an ECO of the register file, and the figures that it changes (clock insertion, scan chains, IR drop, power) are those of run 108's sign-off of A0 and of the reports on that layout.
 
 Outline
 -------
@@ -341,18 +341,18 @@ The port budgets count from the clock at the block's registers, not at its pins.
      - insertion delay, min / mean / max (ns)
    * - ss 1.60 V 100 C
      - ``clk``
-     - 5.512 / 5.634 / 5.945
+     - 5.512 / 5.636 / 5.945
    * - ss 1.60 V 100 C
      - ``cfg_clk``
-     - 5.666 / 5.681 / 5.715
+     - 5.724 / 5.742 / 5.815
    * - ff 1.95 V -40 C
      - ``clk``
-     - 1.999 / 2.080 / 2.181
+     - 1.999 / 2.081 / 2.181
    * - ff 1.95 V -40 C
      - ``cfg_clk``
-     - 2.106 / 2.111 / 2.118
+     - 2.119 / 2.129 / 2.161
 
-The insertion delays are from run 28 (``make clock-report``). Inside the block the two trees are matched at the hub, where the mean arrival of ``cfg_clk`` is 0.072 ns behind ``clk`` at ss and 0.039 ns behind at ff in the same report.
+The insertion delays are from ``make clock-report`` on the layout with the register file ECO that run 108 signed off. Inside the block the two trees are matched at the hub, where the mean arrival of ``cfg_clk`` is 0.129 ns behind ``clk`` at ss and 0.055 ns behind at ff in the same report.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +401,9 @@ In scan shift, ``scan_mode`` and ``scan_en`` are 1 and the tester drives one 25 
      - 5,752
      - 5,799
      - 1,388
-     - 227
+     - 232
 
-The chain lengths are from run 28 (``make scan-sim``). B0 adds one flop to each of chains 0 to 4.
+The chain lengths are from ``make scan-sim`` on the layout that run 108 signed off, where the register file ECO put its five new flops into the last chain. B0 adds one flop to each of chains 0 to 4.
 
 Resets
 ------
@@ -482,15 +482,15 @@ Static IR drop must stay within the specification's 3% per rail over the whole c
      - limit
      - left for the chip grid
    * - ``VDD``
-     - 0.32% (5.78 mV)
+     - 0.32% (5.77 mV)
      - 3%
      - 2.68%
    * - ``VSS``
-     - 0.32% (5.75 mV)
+     - 0.32% (5.74 mV)
      - 3%
      - 2.68%
 
-The block's drops are from run 28's sign-off of A0. It computed them statically with ideal supplies at all 218 ``VDD`` and 220 ``VSS`` strap ends, 6 mW in each SRAM, and the activity of the workload run (315.6 mW at tt). Its percentages are of the 1.80 V supply. The chip grid must therefore hold the drop at each strap end within the share left in the table. A strap end that the chip leaves open moves the block's figure, which then needs a new analysis.
+The block's drops are from run 108's sign-off of A0. It computed them statically with ideal supplies at all 218 ``VDD`` and 220 ``VSS`` strap ends, 6 mW in each SRAM, and the activity of the workload run (315.3 mW at tt). Its percentages are of the 1.80 V supply. The chip grid must therefore hold the drop at each strap end within the share left in the table. A strap end that the chip leaves open moves the block's figure, which then needs a new analysis.
 
 Routing and keep-outs
 ---------------------
@@ -544,7 +544,7 @@ Estimates
 
 The SRAM has a Liberty view for the typical corner only (1.80 V, 25 C), so the flow and sign-off read that view at ss and ff as well. The constraints of both modes derate the macro's cell delays by 10% early and late, on top of the 5% OCV (Paarl-SE plan, Baseline read). Timing through the macros at ss and ff is therefore an estimate. This covers the half-cycle read from ``clk0`` to the capture flops and the address, data and enable paths into the macros. The same arcs in the block's hand-off Liberty models are estimates too.
 
-SRAM power is what the view and the specification's 6 mW per SRAM give, so the block's power (315.6 mW at tt, of which 106.8 mW in the SRAMs, run 28 sign-off) and the IR drop above are estimates. Sign-off also checks the SRAM as the kit's black box in DRC and LVS, so nothing inside the macros was checked.
+SRAM power is what the view and the specification's 6 mW per SRAM give, so the block's power (315.3 mW at tt, of which 106.8 mW in the SRAMs, run 108 sign-off) and the IR drop above are estimates. Sign-off also checks the SRAM as the kit's black box in DRC and LVS, so nothing inside the macros was checked.
 
 Hand-off views
 --------------
@@ -717,20 +717,20 @@ own, and the chip must take C0's abstract, models, netlist and parasitics, not A
    :header-rows: 1
 
    * - item
-     - A0 and B0 (run 31)
-     - C0 (run 59)
+     - A0 and B0 (runs 108 and 111)
+     - C0 (run 99)
    * - power at tt, workload run
-     - 315.6 mW, 106.8 mW of it in the SRAMs
-     - 247.3 mW, 83.5 mW of it in the SRAMs
+     - 315.3 mW, 106.8 mW of it in the SRAMs
+     - 247.0 mW, 83.4 mW of it in the SRAMs
    * - static IR drop, worst rail
-     - 0.321% (5.78 mV)
-     - 0.239% (4.31 mV)
+     - 0.321% (5.77 mV)
+     - 0.239% (4.30 mV)
    * - share of the 3% left for the chip grid
      - 2.68%
      - 2.76%
-   * - ``core_clk`` insertion at the registers, ss (mean, tree step's estimate)
-     - 5.66 ns
-     - 4.79 ns
+   * - ``core_clk`` insertion at the registers, ss (mean, sign-off)
+     - 5.64 ns
+     - 4.80 ns
    * - antenna figures of the pins
      - A0's
      - differ on 317 of 349 pins
@@ -746,9 +746,9 @@ Revision D0
 D0 is the 125 MHz grade of the block, with C0's function and ports (125 MHz grade D0, and Paarl-SE plan, section
 Revision D0). It is not a drop-in for A0: its outline is wider, so the notch pins and the south pins sit further
 east, and the chip must take D0's own abstract, models, netlist and parasitics. The notch keeps A0's size. The
-figures are from the routed layout of run 79 (commit 6373e01), which passed sign-off; the outline, pins and
-strap ends are those of its floorplan and stay fixed from D0's RTL freeze on. Release 1.2 (run 82, commit e039507)
-rebuilt that netlist and DEF byte for byte from a clean checkout and passed them with the release bars.
+figures are from run 105's sign-off of D0's layout with the register file ECO, on release 1.2's placement and
+routes (run 79's, commit 6373e01); the outline, pins and strap ends are those of its floorplan and stay fixed from
+D0's RTL freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +790,7 @@ x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power
    :header-rows: 1
 
    * - item
-     - D0 (run 79)
+     - D0 (run 105)
    * - ``core_clk`` and ``cfg_clk``
      - 125 MHz (8.0 ns) and 62.5 MHz (16.0 ns), ``cfg_clk`` divided by two from the same source, 0.1 ns of skew between the pins each way
    * - port budgets
@@ -798,9 +798,9 @@ x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power
    * - lane latency
      - Paarl-SE plan, Pipeline
    * - power at tt, workload run
-     - 304.2 mW, 85.8 mW of it in the SRAMs (goal 306 mW)
+     - 303.8 mW, 85.6 mW of it in the SRAMs (goal 306 mW)
    * - static IR drop, worst rail
-     - 0.340% (6.11 mV)
+     - 0.339% (6.10 mV)
    * - share of the 3% left for the chip grid
      - 2.66%
    * - ``core_clk`` insertion at the registers, ss (mean, sign-off)
@@ -811,4 +811,4 @@ x = 2032.80 um, 1.6 um inside the notch's west edge (``signoff/paarl_se_d0_power
 The IR drop was computed as for A0, at D0's own strap ends, with D0's activity. D0's views are built and read back
 by ``make handoff REVISION=d0``, whose model comparison passed on runs 70, 73 and 79 (3,768 arcs in three corners, none
 kinder than the block by more than 10 ps). The path from ``rst_n`` to ``m_strain_tvalid`` crosses the block from the south edge to the west edge with
-0.035 ns to spare at ss (run 79), so the chip's own delay on either pin beyond the port budgets comes off that margin.
+0.026 ns to spare at ss (run 105), so the chip's own delay on either pin beyond the port budgets comes off that margin.
