@@ -16,6 +16,11 @@ proc pnr_repair_tradeoff {spend {area_per_period ""}} {
     }
 }
 
+# Tap insertion drops row pieces shorter than a length in um, as OpenROAD's -row_min_width does for narrow ones.
+proc pnr_tap_row_options {min_height} {
+    return [list -row_min_height $min_height]
+}
+
 # Timing-driven global placement estimates the clock tree's delays before the tree is built.
 proc pnr_placement_options {} {
     return {-virtual_cts}
