@@ -196,7 +196,7 @@ if {$placed != 12} {
 # Cutting the rows 10 um around each macro makes the halo: no cell can stand there. Pieces under 14 um would get no
 # tap, which drops the rows of the 20 um west margin and of narrow gaps between macros standing back to back.
 tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x $halo -halo_width_y $halo \
-    -row_min_width $row_min_width -row_min_height $row_min_width
+    -row_min_width $row_min_width {*}[pnr_tap_row_options $row_min_width]
 
 # PINS
 # Each group is a row of pins in bit order along one edge, centred on a point of that edge. A pin lies inside the
