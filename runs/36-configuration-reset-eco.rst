@@ -282,3 +282,9 @@ A0's equivalence proof took 4,068 s of the rehearsal, against 736 s on run 96's 
 which keeps ``make ci`` within about 155 minutes at the worst. Run 116 tried a stage synthesis that follows the base
 synthesis' operators, as B0's proof does (``-like``, 526 of 529 operators followed): it was still searching at
 1,380 s, no faster, and was dropped. Why the proof of run 100's netlist takes five times run 96's was not found.
+
+A later scan of every layout script's commands against OpenROAD's own ``help`` found one more option of the layout
+tool's own, the tap command's ``-row_min_height`` in ``flow/floorplan.tcl``, which now stands behind a procedure in
+``tools/pnr_options.tcl`` as well. Run 117 ran the floorplan stage of A0, C0 and D0 on it: its three DEF files
+(``2_1_floorplan``, ``2_2_scan``, ``2_floorplan``) are byte for byte those of run 113 for each revision, and the later
+stages read nothing else that changed.

@@ -1282,3 +1282,14 @@ One row per run that decided something. Timing is at ss 1.60 V 100 C with 5% OCV
      - 110,842
      - not read
      - `36-configuration-reset-eco.rst`
+   * - 117
+     - 029afa5, working build
+     - make floorplan for A0, C0 and D0 with the tap option behind the tool layer: every floorplan DEF byte for byte run 113's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - `36-configuration-reset-eco.rst`
